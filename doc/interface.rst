@@ -1,0 +1,182 @@
+rdch interface
+==============
+
+This note gives what is seen at the ports and registers of rdch, fully enough to verify from.
+Formats and the function of each unit are in the specification.
+
+Ports
+-----
+
+Every input and output has its own register next to its port.
+Budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north centre
+     -
+     - main clock, 1.0 GHz, frequency-locked to the data rate
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north centre
+     -
+     - clk-domain reset, active low, at least one ``clk`` cycle
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - north centre
+     -
+     - register clock, 250 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - north centre
+     -
+     - pclk-domain reset, active low, at least one ``pclk`` cycle
+   * - ``afe_sample0``, ``afe_sample1``
+     - in
+     - 7 each
+     - clk
+     - west
+     - 400 ps
+     - samples of reader 0 and 1, two's complement
+   * - ``afe_gain0``, ``afe_gain1``
+     - out
+     - 6 each
+     - clk
+     - west
+     - 550 ps
+     - gain codes, 32 nominal, higher is more gain
+   * - ``afe_offset0``, ``afe_offset1``
+     - out
+     - 6 each
+     - clk
+     - west
+     - 550 ps
+     - offset codes, 32 nominal, each step adds half an LSB
+   * - ``fmt_read_gate``
+     - in
+     - 1
+     - clk
+     - north
+     - 450 ps
+     - read gate from the formatter
+   * - ``fmt_servo_gate``
+     - in
+     - 1
+     - clk
+     - north
+     - 450 ps
+     - servo gate from the formatter
+   * - ``dec_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - 500 ps
+     - ``dec_bit`` and ``dec_rel`` carry a data bit of a sector
+   * - ``dec_bit``
+     - out
+     - 1
+     - clk
+     - east
+     - 500 ps
+     - hard decision, 0 while ``dec_valid`` is low
+   * - ``dec_rel``
+     - out
+     - 6
+     - clk
+     - east
+     - 500 ps
+     - reliability, sign-magnitude: bit 5 equals ``dec_bit``, bits 4 to 0 the magnitude; 0 while ``dec_valid`` is low
+   * - ``dec_sync_found``
+     - out
+     - 1
+     - clk
+     - east
+     - 500 ps
+     - high from the detection of the mark to the end of the gate
+   * - ``dec_sector_start``
+     - out
+     - 1
+     - clk
+     - east
+     - 500 ps
+     - one-cycle pulse with the first data bit
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - north
+     - 1.8 ns
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - north
+     - 1.8 ns
+     - byte address, word aligned
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - north
+     - 1.8 ns
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - north
+     - 1.8 ns
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - north
+     - 1.8 ns
+     - end of access, error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     -
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - south
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - south
+     -
+     - chain outputs, driven after stitching (low in RTL)
+
+The two readers must reach the block aligned to the same bit within the interpolator's range (three samples less the drift allowance), because each reader's timing loop works inside its own window and the equalizer adds both partial sums with their main taps at the same index.
+
+.. include:: interface_sector.rst
+
+.. include:: interface_registers.rst

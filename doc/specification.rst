@@ -1,0 +1,165 @@
+rdch specification
+==================
+
+rdch is the detection front end of a two-reader (TDMR) hard-disk read channel.
+Each cycle it takes one 7-bit sample from each reader, recovers gain, offset and timing on each reader, combines both readers in one adaptive equalizer, and runs an 8-state noise-predictive soft-output detector.
+It hands one hard decision with a 6-bit sign-magnitude reliability per cycle to the LDPC decoder, at a fixed latency.
+The main clock ``clk`` runs at 1.0 GHz and the register file at ``pclk`` (250 MHz, asynchronous).
+The block is one flat level on ASAP7.
+
+The Python model in ``model/`` is bit-exact with the RTL at every port in every cycle.
+Where this document and the model disagree, the model is wrong.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   afe_sample0 -> frontend 0 -z0-+                                        +-> sova -> dec_*
+                                  +-> equalizer -p0,p1-> npbm -bm-> acs --+
+   afe_sample1 -> frontend 1 -z1-+      (LMS)                             +-> early decision
+                     ^  ^                                                      |
+                     |  +------------ phase, gain, offset updates <------------+
+   sample buffer: capture and replay at the front-end input
+   sector: gates, sync search, replay, mode and data flags
+   apb_regs (pclk) <-> cdc <-> configuration and status (clk)
+
+Every signal between units is a register of the unit that drives it, so the model steps each unit from the registered outputs of the others.
+Within a cycle, a unit uses the mode record (see `Sector control`_) as it stands in that cycle, with no alignment of its own.
+
+Number formats
+--------------
+
+Every stage that drops bits rounds half up, that is ``floor((v + 2^(k-1)) / 2^k)`` for a shift of ``k``, and then saturates to its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - format
+   * - sample ``s``
+     - 7
+     - two's complement, one LSB of the converter
+   * - interpolator coefficient
+     - 8
+     - signed, 64 is 1.0
+   * - interpolator output ``z``
+     - 8
+     - signed, half an LSB of ``s``; ``z = sat8(round(sum / 32))``
+   * - equalizer coefficient (used)
+     - 10
+     - signed, 256 is 1.0; the upper 10 bits of a 16-bit store
+   * - partial sum ``p_r``
+     - 9
+     - signed, units of ``z``; ``p = sat9(round(acc / 256))``
+   * - detector input ``y = p0 + p1``
+     - 10
+     - signed, exact
+   * - target taps ``g0``, ``g1``
+     - 8
+     - signed, units of ``y``
+   * - predictor taps
+     - 6
+     - signed, 32 is 1.0
+   * - branch metric
+     - 6
+     - unsigned, units of ``y``
+   * - path metric
+     - 10
+     - unsigned, modulo 1024
+   * - metric difference
+     - 7
+     - unsigned, saturated at 127
+   * - backward-pass cost
+     - 8
+     - unsigned, saturated at 255
+   * - reliability
+     - 5
+     - magnitude, saturated at 31; ``dec_rel[5]`` equals ``dec_bit``
+   * - gain and offset codes
+     - 6
+     - unsigned, 32 is nominal
+
+Bits and levels
+---------------
+
+A bit ``b`` maps to the level ``a = 2b - 1``.
+The target is ``t(b_n, b_n-1) = g0 a_n + g1 a_n-1``.
+The trellis state after bit ``n`` is ``s = 4 b_n + 2 b_n-1 + b_n-2``.
+The two predecessors of ``s`` are ``((2s) mod 8) + d`` for ``d`` in {0, 1}, so ``d`` is the oldest bit ``b_n-3``.
+Branch ``j = 2s + d`` carries the four bits ``b_n .. b_n-3``.
+
+The bit decided at ACS step ``n`` is the one whose main response lies in the interpolator output of cycle ``n - 3``.
+That follows from the main tap at index 2 and the three registers between ``z`` and the partial sums.
+
+Units
+-----
+
+.. include:: units/frontend.rst
+.. include:: units/equalizer.rst
+.. include:: units/detector.rst
+.. include:: units/sova.rst
+.. include:: units/sector.rst
+.. include:: units/registers.rst
+
+Timing loop
+-----------
+
+We count edges from the edge that loads a sample into the input register (edge 1) to the edge that loads the phase register with a value that depends on it.
+The count runs along the interpolator's centre tap, which is window position ``offset + 2``, and along the equalizer's main tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edges at the oldest offset
+   * - input register (window position 0)
+     - 1
+   * - window positions 1 to 4
+     - 4
+   * - interpolator products, coefficients read from the phase register
+     - 1
+   * - interpolator sum, round and saturate (``z``)
+     - 1
+   * - equalizer main tap through the chain to the partial-sum register
+     - 3
+   * - ``y`` and branch metrics
+     - 1
+   * - add, compare, select
+     - 1
+   * - best state and early decision
+     - 1
+   * - timing-error detector and loop filter
+     - 1
+   * - phase register
+     - 1
+   * - total
+     - 15
+
+At the middle offset the count is 14 and at the newest 13.
+The constants ``LOOP_EDGES_*`` in ``rdch_pkg`` and in the model hold these values, and the latency report reads them from the netlist.
+
+Clock relation and window depth
+-------------------------------
+
+The front end's synthesizer locks ``clk`` to the data rate, so the timing loop corrects phase and a residual frequency error.
+We take that error as at most 30 ppm and the longest read gate as 40,000 cycles.
+The delay that the loop must follow then drifts by at most 1.2 samples in a sector.
+The window gives a delay range of three samples (three offsets of 32 phases), and each start puts the phase at its centre (offset 1, phase 16), so 1.5 samples of drift fit either way.
+A drift beyond the window saturates the phase and sets the sticky loss-of-lock bit of that reader.
+
+Resets
+------
+
+Every register has a synchronous reset.
+``rst_n`` and ``presetn`` each pass a reset synchronizer in their own domain.
+A clock gate's enable includes its domain's synchronized reset, so that gated banks see edges during reset.
+The effects of a reset of one domain alone are given in the interface specification.
+
+Scan and clock gating
+---------------------
+
+Every register bank with an enable of more than a few bits has its clock gated through ``rdch_clock_gate``, whose test enable is ``scan_en``.
+Sixteen scan chains are stitched after synthesis, none crossing a clock domain.
+Shift runs at 100 MHz on both clocks in mode ``shift``.

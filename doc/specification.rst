@@ -144,10 +144,12 @@ Clock relation and window depth
 -------------------------------
 
 The front end's synthesizer locks ``clk`` to the data rate, so the timing loop corrects phase and a residual frequency error.
-We take that error as at most 30 ppm and the longest read gate as 40,000 cycles.
-The delay that the loop must follow then drifts by at most 1.2 samples in a sector.
-The window gives a delay range of three samples (three offsets of 32 phases), and each start puts the phase at its centre (offset 1, phase 16), so 1.5 samples of drift fit either way.
+We take that error as at most 20 ppm and the longest read gate as 40,000 cycles.
+The delay that the loop must follow then drifts by at most 0.8 sample in a sector.
+The window gives a delay range of three samples (three offsets of 32 phases), and each start puts the phase at its centre (offset 1, phase 16), so 1.5 samples fit either way.
+Acquisition can end up to 0.65 sample off the centre, because the early decisions pull the phase unevenly (see the front end), which leaves 0.85 sample for the drift.
 A drift beyond the window saturates the phase and sets the sticky loss-of-lock bit of that reader.
+The front-end model keeps lock over 40,000 cycles at 30 ppm from a start at the centre, and sets the bit at 40 ppm.
 
 Resets
 ------

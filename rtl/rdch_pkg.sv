@@ -33,7 +33,7 @@ package rdch_pkg;
     logic miss_replay_en;            // a sync miss starts a replay
     logic [10:0] acq_len;            // acquisition cycles after a start
     logic [10:0] search_len;         // search window cycles after acquisition
-    logic [7:0] gain_ref;            // preamble target of |z|
+    logic [7:0] gain_ref;            // preamble target of the larger |z| of two cycles
     logic [3:0] gain_shift;          // gain integrator step
     logic [3:0] offset_shift;        // offset integrator step
     logic [3:0] kp_acq;              // timing loop, proportional, acquisition

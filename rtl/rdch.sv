@@ -184,4 +184,110 @@ module rdch #(
     .busy(sova_busy)
   );
 
+  rdch_sector u_sector (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .cfg(cfg),
+    .configured(configured),
+    .replay_cmd(replay_cmd),
+    .clear_sticky(clear_sticky),
+    .cfg_ok(cfg_ok),
+    .fmt_read_gate(fmt_read_gate),
+    .fmt_servo_gate(fmt_servo_gate),
+    .dec_sync_found(dec_sync_found),
+    .sample_q0(sample_q0),
+    .sample_q1(sample_q1),
+    .z0(z0),
+    .z1(z1),
+    .mode(mode),
+    .replay_sample0(replay_sample0),
+    .replay_sample1(replay_sample1),
+    .sova_busy(sova_busy),
+    .data_flag(data_flag),
+    .first_flag(first_flag),
+    .sync_found(status.sync_found),
+    .sync_missed(status.sync_missed),
+    .replay_busy(status.replay_busy),
+    .capture_wrapped(status.capture_wrapped),
+    .sector_count(status.sector_count),
+    .miss_count(status.miss_count)
+  );
+
+  // STATUS
+  assign status.lock_lost = lock_lost;
+  assign status.configured = configured;
+  assign status.gain_code = {afe_gain1, afe_gain0};
+  assign status.offset_code = {afe_offset1, afe_offset0};
+  assign status.window_offset = window_offset;
+  assign status.phase = phase;
+
+  // REGISTER FILE AND CROSSING
+  logic cfg_req;
+  logic cfg_ack;
+  logic cfg_needed;
+  cfg_t cfg_held;
+  logic [1:0][EQ_TAPS-1:0][9:0] coef_held;
+  logic acc_req;
+  logic acc_write;
+  logic [5:0] acc_addr;
+  logic [1:0] acc_wdata;
+  logic acc_ack;
+  logic [31:0] acc_rdata;
+
+  rdch_apb_regs #(
+    .EQ_TAPS(EQ_TAPS)
+  ) u_apb (
+    .pclk(pclk),
+    .prst(prst),
+    .scan_en(scan_en),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .cfg_req(cfg_req),
+    .cfg_held(cfg_held),
+    .coef_held(coef_held),
+    .cfg_ack(cfg_ack),
+    .cfg_needed(cfg_needed),
+    .acc_req(acc_req),
+    .acc_write(acc_write),
+    .acc_addr(acc_addr),
+    .acc_wdata(acc_wdata),
+    .acc_ack(acc_ack),
+    .acc_rdata(acc_rdata)
+  );
+
+  rdch_cdc #(
+    .EQ_TAPS(EQ_TAPS)
+  ) u_cdc (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .prst(prst),
+    .cfg_ok(cfg_ok),
+    .status(status),
+    .coef_now(coef_now),
+    .cfg(cfg),
+    .cfg_coef(cfg_coef),
+    .configured(configured),
+    .replay_cmd(replay_cmd),
+    .clear_sticky(clear_sticky),
+    .cfg_req(cfg_req),
+    .cfg_held(cfg_held),
+    .coef_held(coef_held),
+    .cfg_ack(cfg_ack),
+    .cfg_needed(cfg_needed),
+    .acc_req(acc_req),
+    .acc_write(acc_write),
+    .acc_addr(acc_addr),
+    .acc_wdata(acc_wdata),
+    .acc_ack(acc_ack),
+    .acc_rdata(acc_rdata)
+  );
+
 endmodule

@@ -1,0 +1,371 @@
+rdch implementation
+==================
+
+rdch is built as one flat level on ASAP7 at the slow corner (SS, 0.63 V, 100 C).
+Synthesis runs in OpenROAD-flow-scripts, and every later stage is our own Tcl script in ``flow/``, run by ``openroad`` on the database of the stage before it.
+The Makefile drives both and keeps every product under ``build/``.
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+The core is a 1.6:1 rectangle at 53% utilization, where utilization counts standard cells and macros over the core.
+The floorplan stage derives it from the netlist it reads, after the flops have been swapped for scan flops (see `Scan`_), so the figure is the one that the placed design starts from:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.53}, \qquad
+   H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
+
+:math:`H` is rounded up to whole rows (0.27 um) and :math:`W` to whole sites (0.054 um).
+The die adds a margin of 1.08 um (four rows) on every side, which leaves room for the pins outside the rows.
+The stage writes the figures to ``build/flow/reports/2_1_floorplan.rpt``.
+The outline is fixed at RTL freeze, and ``EQ_TAPS`` changes it through the cell area alone.
+
+For the RTL as synthesized at ``EQ_TAPS`` = 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, scan flops included
+     - 8,572 um2
+   * - macros (LEF outlines, 4 x 8.36 x 42.0 and 3 x 16.72 x 21.6 um)
+     - 2,488 um2
+   * - core at 53%
+     - 20,868 um2
+   * - core, rounded to rows and sites
+     - 182.79 x 114.21 um
+   * - die
+     - 184.95 x 116.37 um
+
+The plan's first estimate of 9,800 um2 for cells and macros gave a core of about 172 x 108 um.
+The synthesized netlist is 13% larger, so the core grew in proportion.
+
+Macros
+^^^^^^
+
+The macro stage finds the SRAMs by master name and by the unit above them (``u_sbuf`` and ``u_sova``), sorts each group by bank number, and places them by rule.
+Every macro sits against the core edge, because a row shorter than about 14 um between a macro and the edge would get no tap.
+Each one is then moved inward, by less than one track, until its left edge lies on the site grid and its pins lie on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - place
+     - orientation
+     - pins face
+   * - sample bank 0, bank 1 (reader 0)
+     - fakeram7_256x32
+     - north-west corner, side by side
+     - MY
+     - east
+   * - sample bank 2, bank 3 (reader 1)
+     - fakeram7_256x32
+     - south-west corner, side by side
+     - R180
+     - east
+   * - traceback bank 0, 1, 2
+     - fakeram7_128x64
+     - east edge, bottom, middle and top
+     - R0
+     - west
+
+The reasons follow the data flow.
+
+- The sample buffers feed the front ends through their replay mux, and the front ends sit just east of them. The ``afe_`` pins take the band of the west edge between the two pairs.
+- The two sample pairs are mirror images about the middle of the core (MY above, R180 below), so both readers see their address and control pins at the same distance from the front ends.
+- Bank 0 faces the back of bank 1 across a 5 um channel, which carries its pin escapes and its hold buffers. The front-end logic starts beyond the 2 um halo east of bank 1.
+- The traceback banks form a column on the east edge, pins to the west, so the backward pass and the output buffers sit on the pin side. The two gaps between the banks (about 21 um each) hold the output registers next to the ``dec_`` pins.
+
+Every macro has a 2 um halo in which tapcell cuts the rows, so no standard cell is placed there.
+The stage stops with an error if a macro lies outside the core or off the manufacturing grid, or if two macros are closer than two halos.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - placement
+   * - ``afe_*``
+     - west
+     - M4
+     - band between the sample pairs, clear of their halos
+   * - ``dec_*``
+     - east
+     - M4
+     - beside the two gaps of the traceback column, not beside the middle bank
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - north
+     - M5
+     - fixed on M5 tracks at the centre, ``clk`` in the middle
+   * - ``apb_*``, ``fmt_*``
+     - north
+     - M5
+     - anywhere along the edge, ordered by the pin placer
+   * - ``scan_*``
+     - south
+     - M5
+     - anywhere along the edge
+
+Routing layers
+^^^^^^^^^^^^^^
+
+Signals are routed on M2 to M7, with M1 used only inside the cells, and the clock on M4 to M7.
+The SoC routes across the block on one M7 track in three, so the power stage puts a routing blockage of one wire width on every third M7 track (counted from the die edge) over the whole die.
+The LEF abstract must keep those tracks free as well.
+M8 and M9 carry power only.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - purpose
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails on the cell rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - straps, also across the macros, whose supply pins are M4 bars
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.032 um
+     - 5.376 um
+     - one free track each for VDD and VSS between two reserved tracks
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - straps
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - straps, written as the block's supply pins
+
+The M7 straps are one track wide because the layer allows only the widths of its width table, and the narrowest one above a single track (0.16 um) would touch a reserved track.
+Their pitch is 28 groups of three tracks, so every strap stays on free tracks.
+They carry current only across the short distance between M6 and M8, and the straps of M8 and M9 spread it.
+
+Two rules of the kit are met by setting the via pitch:
+
+- V6 cuts between M6 and M7 stand 0.078 um apart, because the stock arrays put them 34 nm apart where the rules want 45 nm.
+- V8 cuts between M8 and M9 stand 0.114 um apart.
+
+The platform gives M8 and M9 no resistance, which stops any drop analysis. Every stage therefore sets 8.4e-3 and 8.9e-3 (the extraction rules' figures) for them.
+
+Static drop has not been analysed yet.
+The budget is 3% per rail, with 3 mW for each 256x32 and 4 mW for each 128x64.
+
+Clocking
+--------
+
+The clocks enter at the north centre.
+The plan for the tree, which is not built yet, is as follows.
+
+- ``clk`` is built from its pin at the north centre on M5 and M6 wire RC (set_wire_rc -clock -layer M5), because the platform's default of 51 ohm/um for clock wires is more than twice M5's.
+- The SRAM clock pins hang on the register tree. They are taken off the net before the tree is built and joined to the leaf buffers nearest to them afterwards, so that the tree builder does not give them a macro tree of their own.
+- The 172 clock gates of the RTL are ``ICGx2`` cells instantiated through ``rdch_clock_gate``, and synthesis keeps them all.
+- ``pclk`` gets its own tree in the same way.
+
+Constraints
+-----------
+
+The SDC is in ps and fF.
+``constraints/rdch_common.sdc`` holds everything that both modes share, and each mode file sets its clocks and the scan enable before it sources the common file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - clk
+     - pclk
+     - setup uncertainty
+     - scan_en
+   * - ``constraints/rdch_func.sdc``
+     - 1,000 ps
+     - 4,000 ps
+     - 30 ps (clk), 120 ps (pclk)
+     - 0 by case analysis
+   * - ``constraints/rdch_shift.sdc``
+     - 10,000 ps
+     - 10,000 ps
+     - 30 ps
+     - 1 by case analysis
+   * - ``flow/rdch_flow.sdc``
+     - 1,000 ps
+     - 4,000 ps
+     - 30 ps (clk), 120 ps (pclk)
+     - free
+
+Hold uncertainty is 8 ps on both clocks in every file.
+The flow's own file leaves ``scan_en`` free, so the shift paths from one flop to the next scan input are timed, and repaired for hold, together with the functional paths.
+
+The common file sets:
+
+- derates of 5% early and late on cells and nets, and 10% on the cell delays of both SRAMs, whose views are typical only
+- ``BUFx2_ASAP7_75t_L`` as the driver of every input, and 5 fF on every output
+- the port budgets against the mean clock arrival at the registers, through ``at_mean_arrival``, with ``-min 0``
+- the bounds on the asynchronous resets and on the crossings
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - ``afe_sample0``, ``afe_sample1``
+     - clk
+     - 400 ps in
+   * - ``fmt_read_gate``, ``fmt_servo_gate``
+     - clk
+     - 450 ps in
+   * - ``dec_*``
+     - clk
+     - 500 ps out
+   * - ``afe_gain*``, ``afe_offset*``
+     - clk
+     - 550 ps out
+   * - ``apb_*``
+     - pclk
+     - 1,800 ps in and out
+   * - ``scan_en``, ``scan_in*``
+     - clk
+     - 400 ps in
+   * - ``scan_out*``
+     - clk
+     - 500 ps out
+
+Every exception has its reason in a comment right above it:
+
+- ``rst_n`` and ``presetn`` reach only the first stage of their reset synchronizers. Each has an input delay of 0 against its own clock, so that the first stage is a constrained endpoint, a ``set_max_delay -ignore_clock_latency`` of one period of that clock, and ``set_false_path -hold``.
+- The crossings between ``clk`` and ``pclk`` are bounded to 1,000 ps in both directions by ``set_max_delay -ignore_clock_latency``, with ``set_false_path -hold``. They are levels into two-flop synchronizers and words held by a request or acknowledge level. There are no clock groups and no full false paths.
+
+The scan ports are timed against ``clk`` until the chains are stitched. A chain in the pclk domain will need its own ports timed against ``pclk``.
+
+Flow
+----
+
+Each stage reads the database of the stage before it and writes its own to ``build/flow/``.
+``scripts/run_stage`` hashes the contents of everything a stage reads (its script, ``flow/open_stage.tcl``, the SDC, the input database, and the settings it takes from ``flow/stages.mk``) and skips the stage when the hash equals the one stored beside its output.
+``flow/open_stage.tcl`` reads the slow-corner Liberty files (LVT and SLVT) and the SRAM views, the database and the flow SDC, and sets the parasitics, the routing layers and the cells barred from use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - ``1_synth``
+     - ``flow/config.mk``
+     - OpenROAD-flow-scripts synthesis with the slang frontend at the WC corner, LVT first and SLVT allowed, no adder map, ``-noabc`` before its own ABC mapping, ABC's speed script
+   * - ``2_1_floorplan``
+     - ``flow/floorplan.tcl``
+     - scan flop swap, outline, rows and tracks
+   * - ``2_2_macro_place``
+     - ``flow/macro_place.tcl``
+     - SRAM placement and its legality
+   * - ``2_3_pins``
+     - ``flow/pins.tcl``
+     - pins by side
+   * - ``2_4_tapcell``
+     - ``flow/tapcell.tcl``
+     - rows cut around the macro halos, taps every 25 um and at every row end
+   * - ``2_5_pdn``
+     - ``flow/pdn.tcl``
+     - power grid, M7 reservation, supply checks
+   * - ``3_1_global_place``
+     - ``flow/global_place.tcl``
+     - constraint check, tie cells, port buffers, timing- and routability-driven global placement
+   * - ``3_2_resize``
+     - ``flow/resize.tcl``
+     - ``repair_design`` for slew, capacitance and fanout
+   * - ``3_3_detail_place``
+     - ``flow/detail_place.tcl``
+     - legalization, mirroring, placement and grid checks, timing report
+
+Synthesis bars the platform's weakest drives (``*x1p*`` and ``*xp*``), the scan flops and clock gates, and ``DFFHQx4``, which has no scan twin.
+The list goes on make's command line, because the platform's configuration overwrites ``DONT_USE_CELLS``.
+The later stages free the scan flops and clock gates for resizing.
+OpenROAD runs with 8 threads in every stage, so the results repeat.
+
+Global placement aims at a density of the placer's lower bound plus 20% of the remaining space.
+The flow stops:
+
+- in every stage, when a name in the SDC matches nothing
+- at macro placement, on an illegal macro
+- at the power grid and after each later stage, on a supply pin without a net
+- at the power grid and after detailed placement, when ``check_power_grid`` finds an unconnected shape or instance
+- at global placement, when ``check_setup`` finds an unconstrained endpoint, an input without a delay or an output without one
+
+Scan
+^^^^
+
+Synthesis maps every flop to ``DFFHQN``.
+The floorplan stage replaces each by the ``SDFH`` cell of the same drive and Vt in the database, keeping the instance name, connects SE to ``scan_en`` and loops SI back to the flop's own QN.
+The loop keeps a shift path at every flop, so hold repair sees the shift paths before the chains exist.
+The sixteen chains are to be stitched by location after global placement, ahead of timing repair, by replacing each SI loop with the previous flop's QN.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``make synth``
+     - synthesis, into ``build/flow/1_synth.odb`` and ``1_2_yosys.v``
+   * - ``make floorplan``
+     - through the power grid
+   * - ``make place``
+     - through detailed placement
+   * - ``make ci-flow``
+     - through global placement, then ``make check-floorplan`` on that database
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan`` on ``build/flow/2_1_floorplan.odb`` and the placed database (``PLACED``, by default the detailed placement)
+   * - ``make early``
+     - ``signoff run signoff/rdch.toml --early`` on the placed database
+
+``scripts/check_floorplan`` holds the settings and the databases to the floorplan and scan targets, and prints one line for each check:
+
+- the settings of ``flow/stages.mk`` (53%, 1.6:1, 2 um halos, 5 um channels, signals up to M7, scan flops free after synthesis)
+- utilization of the floorplan database within 53% plus or minus 2, and its aspect ratio
+- the count, master, orientation, corner and pin side of every macro, and its legality
+- no standard cell and no row within a macro halo
+- every signal pin on its edge, the front-end pins between the sample pairs, and the clocks within 5 um of the north centre
+- signal pins on M7 and below, and supply pins on M9
+- a blockage on every third M7 track and on no other, and no supply shape on a reserved track
+- no flop other than a scan flop, and SE of every scan flop and clock gate driven from ``scan_en`` through buffers only
+
+Not done yet
+------------
+
+- Scan chains are not stitched, so SI loops back to QN and ``scan_out`` is tied low.
+- No clock tree, hold repair, routing, fill or drop analysis has been run.
+- Setup repair after placement is limited to ``repair_design``. ``repair_timing`` has not been run.
+- Timing so far rests on placement parasitics and on the typical-only SRAM views, so every slack here is an estimate.

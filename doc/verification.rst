@@ -1,0 +1,264 @@
+Verification
+============
+
+The block is checked at its ports by one self-checking testbench, ``rdch_tb`` in ``tb/rdch_tb.sv``.
+It replays vectors that a co-simulation of our own channel, the block model (``model/rdch.py``) and a reactive APB master has written, and compares every output of both clock domains at every edge, bit-exactly.
+The generator (``model/generate.py``) also checks what each scenario is meant to show in the model, so a run that passes in the testbench shows the RTL doing what the scenario shows the model doing.
+
+Unit tests under ``tests/unit/`` check each unit against its model and are not described here.
+
+Testbench
+---------
+
+A run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``.
+The clock period comes from ``+period_ns`` (1.0 when absent) and the bench runs both clocks from it:
+
+* ``clk`` rises at k x period for k = 1, 2, ...
+* ``pclk`` rises at (4j + 0.5) x period, so the edges of the two clocks never coincide and the crossing is deterministic.
+* clk-domain inputs change at the clk falling edge before the edge that samples them, APB inputs at the pclk falling edge.
+* Outputs are compared at the falling edge after the edge that produced them.
+
+Comparison starts at clk edge 12 and at the first pclk edge after the initial ``presetn`` pulse.
+Before that the outputs depend on the power-up state, which the model does not know.
+The first twelve differences are printed with the domain, the edge, the time, the port and both values, and the run then ends with ``BENCH FAIL``.
+
+The testbench also checks these rules without the model, from the same edges on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - checked at
+   * - ``dec_rel[5]`` equals ``dec_bit``
+     - every clk edge
+   * - ``dec_bit`` and ``dec_rel`` are 0 while ``dec_valid`` is 0
+     - every clk edge
+   * - ``scan_out`` is 0 (chains are stitched after synthesis)
+     - every clk edge
+   * - ``apb_pslverr`` is high only with ``apb_pready``, ``apb_psel`` and ``apb_penable``
+     - every pclk edge
+   * - ``apb_pready`` and ``apb_pslverr`` stay low from the third pclk edge of a ``presetn`` pulse on
+     - every pclk edge
+   * - no access waits more than 400 pclk cycles for ``apb_pready``
+     - every pclk edge
+
+Each run folder holds ``run.hex`` (a marker word, the edge counts, the first compared edges and the throughput window), ``clk.hex`` (per clk edge the 17 input bits, then the 34 output bits) and ``pclk.hex`` (per pclk edge the 48 input bits, then the 34 output bits).
+The last entry of each data file is all ones.
+A missing or unreadable ``run.hex``, counts that do not fit, or a data file that ends early make the run fail.
+A watchdog ends the run with ``BENCH FAIL`` 200 clk periods after the last vector.
+
+The workload run prints ``FIGURE bits_per_kcycle``, the number of cycles with ``dec_valid`` high per 1,000 cycles between the first and the last valid bit of its long sector, counted on the block's own outputs.
+The specification's limit is at least 1000.
+
+Co-simulation
+-------------
+
+The generator steps the model in time order, clk edges at whole nanoseconds and pclk edges at 4j + 0.5 ns.
+Before each clk edge it converts the channel's analog values into port samples with the codes that the model drove at the ports four cycles earlier, as the front-end specification gives in its section on the analog front end.
+The APB master runs one transfer at a time: a setup phase, then the access phase until it samples ``apb_pready`` high.
+It can wait for a clk edge, poll a register until a condition holds and start a sector from a callback, so scenarios follow the handshake latencies of the model instead of fixed delays.
+When ``presetn`` falls, the transfer in flight is dropped, as a bus that is reset with the block would drop it.
+
+A sector on the main track is a 2T preamble (1100 repeated), a 32-bit sync mark and random data.
+The preamble starts 24 bits before the read gate rises and ends 48 bits after acquisition.
+For each sector the sample times are set so that the design's sampling instant falls at the window centre (offset 1, phase 16), plus a chosen offset, and the residual frequency error of the sector then moves it.
+Every valid bit is compared with the written data: the bits of a sector run from its own ``dec_sector_start`` pulse to the next one.
+
+Channel
+-------
+
+``model/channel.py`` models a perpendicular medium and two readers.
+A bit centred at time m contributes ``a_m h(t - m)``, where ``h`` is the difference of two arctangent steps one bit apart, so that the slope of a transition is a Lorentzian pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - PW50 of the transition
+     - 1.6 bits
+   * - settled level of a long run
+     - 40 LSB
+   * - weight of the main track, reader 0 and 1
+     - 1.0, 0.8
+   * - weight of the adjacent track, reader 0 and 1
+     - 0.1, 0.2
+   * - bit phase of the adjacent track
+     - 0.37 T
+   * - reader 1 behind reader 0
+     - 0.3 T
+   * - additive noise, each reader
+     - 2.0 LSB rms (2.5 in ``sync``)
+   * - residual frequency error
+     - 0 to 30 ppm, 200 ppm in ``window``
+   * - gain and offset errors
+     - per run, up to 10% and 3 LSB
+   * - analog values
+     - integers in 1/16 LSB
+
+The adjacent track carries its own random data over the whole run.
+
+Configuration
+-------------
+
+The generator derives the settings from the channel.
+
+* Target and sampling phase: g0 = g1 = 32 at -0.3 T, the one with the least equalizer fit error among four targets (g1/g0 from 0.6 to 1.3) and phases from -0.7 to -0.3 T.
+* ``gain_ref``: the median of the larger ``|z|`` of two cycles over the preamble of reader 0 at the nominal code, 27.
+  Reader 1 is scaled by the same rule, which puts it 1.24 times above its analog level.
+* Equalizer: least squares of each reader's ``p`` against ``t / 2`` at the sampling phase, then scaled so that the median of ``p`` on the outer target levels is ``t / 2``.
+  The decision-directed gain loop settles there, while plain least squares sits about 10% low under this noise.
+* Predictors: least squares of the equalized error on its two previous values, separately for each of the eight states.
+* Sync mark: among 300 random marks, the one whose threshold stands highest over random data, after the risk of a miss or of a detection in the preamble is below 1e-6 per sector.
+  The template is ternary from the mean expected levels of both readers, with a cut at 20%, 30% or 45% of the largest level.
+  The threshold balances the two risks, with the adjacent track, the channel noise and a sampling-phase spread of 0.07 T included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+     - note
+   * - ``acq_len``, ``search_len``
+     - 400, 400
+     - 1,600 in ``sync``
+   * - ``gain_shift``, ``offset_shift``
+     - 11, 11
+     - codes settle within the acquisition
+   * - ``kp_acq``, ``ki_acq``, ``kp_trk``, ``ki_trk``
+     - 8, 12, 10, 14
+     -
+   * - ``lms_shift``, ``adapt_en``
+     - 3, 1
+     -
+   * - ``rel_scale``
+     - 48
+     - 16 in ``workload``, 64 then 128 in ``config``
+   * - sync mark
+     - 01100010110000110011010110011100
+     - first bit written first
+   * - ``sync_threshold``
+     - 971
+     - peak 1246, preamble at most 642, random data 327 rms
+
+Runs
+----
+
+Every run starts with both resets, writes the configuration and waits until XFER_STATUS reads zero.
+The durations are Verilator run times of the RTL with ``--binary --timing`` on one thread, all eleven runs together about 5 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 6 44 30
+
+   * - plusargs
+     - clk cycles
+     - time
+     - what the generator checks in the model
+     - review case
+   * - ``+test=workload``
+     - 42,600
+     - 0.9 s
+     - A 40,000-cycle sector at +30 ppm with gain and offset errors and the LMS on. The mark is found, 39,522 valid bits flow without a gap, the bit error rate is 1.4e-3, neither reader loses lock, and reader 1 settles 8 to 13 phase steps behind reader 0. Every valid bit follows the max-log rule recomputed from the ACS words, and the run holds a bit where Hagenauer's rule gives another reliability.
+     - 3, 4, 5, R4; loss of lock not set at the bound (1)
+   * - ``+test=drift``
+     - 26,600
+     - 0.5 s
+     - 24,000 cycles of tracking at 0 ppm with the LMS on. After 8,000 cycles of settling, the reader phase difference stays within 3 phase steps and each gain code within 3 codes.
+     - R5
+   * - ``+test=window``
+     - 28,000
+     - 0.6 s
+     - Sectors at +200 and -200 ppm. No loss of lock after 2,000 cycles; by the end the leading reader is saturated at the window end (offset 2 phase 31, then offset 0 phase 0) with its sticky bit set, the bit stays through the gate's fall, and COMMAND clears it.
+     - 1
+   * - ``+test=sync``
+     - 18,000
+     - 0.4 s
+     - At g0 = g1 and 2.5 LSB of noise, four sectors with starts 0.15 T either side find the mark at the right bit. Three gates over plain data (4,800 searched positions) must not report a mark.
+     - 6
+   * - ``+test=servo``
+     - 14,000
+     - 0.3 s
+     - Servo bursts with the read gate low leave the codes and outputs unchanged. A read gate raised under the servo gate starts the sector when the servo gate falls. A servo gate raised inside a sector ends its data at the bit sampled then.
+     - R6
+   * - ``+test=replay``
+     - 13,000
+     - 0.3 s
+     - A sector read 10% low with offsets, then a commanded replay: the codes hold and the replay finds the mark and the same data. A second replay is aborted by a read gate 300 cycles in, before its mark: no mark or data from it, the codes hold, and the new sector runs normally.
+     - 9
+   * - ``+test=miss``
+     - 21,000
+     - 0.5 s
+     - A damaged mark with replay on miss: two misses counted and no data. A 5,000-cycle sector searched with an unreachable threshold, then replayed after the threshold is corrected: the replay finds the mark in the kept preamble. Back-to-back sectors, then a replay that plays the second one.
+     - 10
+   * - ``+test=wrap``
+     - 9,500
+     - 0.2 s
+     - A 3,600-cycle sector sets ``capture_wrapped``. Its commanded replay gives 2,048 valid bits, all data, equal to the last bits of the sector in time order, with one ``dec_sector_start`` on the first, and the codes hold.
+     - R1
+   * - ``+test=config``
+     - 12,500
+     - 0.3 s
+     - A REL_SCALE write during a sector stays pending until after its last valid bit. That sector uses scale 1.0 (odd reliabilities appear) and the next one 2.0 (none appear). A two-cycle clk reset 6 cycles before a gate rise: that gate gives no mark and no data, configuration needed is seen, and a fresh gate runs normally.
+     - R2, R3
+   * - ``+test=reset_clk``
+     - 15,000
+     - 0.3 s
+     - A 6-cycle and a 1-cycle ``rst_n`` pulse, each in a sector with status reads in flight. No data leaves after the reset. A clk-side read set up at the first pclk edge after ``rst_n`` rises ends with PSLVERR (6 cycles) or returns STATUS with ``configured`` low (1 cycle), configuration needed is raised, the configuration lands again and the next sector runs normally.
+     - 7, 8
+   * - ``+test=reset_pclk``
+     - 17,000
+     - 0.4 s
+     - A 3-edge ``presetn`` pulse during a clk-side read, once after an even and once after an odd number of configuration transfers. The read in flight is dropped, the access set up at the first pclk edge after the pulse reads ID and the SECTOR default, the running sector finishes on its own configuration, and the sector after the rewrite runs normally.
+     - 8
+
+The bit error bound is 1% plus 10 bits per sector (2% in ``sync``), since the detector's errors come in short bursts.
+A bit slip or a misplaced mark gives about 50%.
+
+Soft-output rules
+~~~~~~~~~~~~~~~~~
+
+The generator records the ACS word and ``rel_metric`` of every cycle of ``workload``.
+From them it runs the backward pass as the soft-output section of the specification defines it: the add-min recursion over all eight states from ``rel_metric`` at the newest step, 128 steps of warm-up and 128 decided steps, scaled by ``rel_scale``.
+The pass start is found by search, because most bits do not depend on it, and every one of the 39,522 valid bits then equals the block's ``dec_bit`` and ``dec_rel``.
+Hagenauer's rule is computed on the same pass: the best path traced by its survivors, and for each bit the least metric difference of a path that leaves the best path once and then follows survivors (paths that end in another state at the newest step count with their ``rel_metric``).
+The first valid bit where the two rules give different scaled reliabilities is valid bit 9, output at clk edge 1445 (26 by the max-log rule, 28 by Hagenauer's).
+
+Results
+-------
+
+With the RTL of this tree, all eleven runs pass in Verilator with ``+period_ns=1.0``, and ``workload`` prints ``FIGURE bits_per_kcycle 1000``.
+They were also run from random power-up states (``--x-initial unique`` with three seeds) and from all ones, and passed.
+
+The generator's own checks pass in ten runs and fail in one:
+
+* ``sync``: one of the three gates over plain data reports a false mark.
+  The mark's threshold lies 3.0 rms above the correlation of random data, so random data reaches it one to two times in 1,000 positions (Gaussian estimate).
+  Both readers see the same main track, so adding their correlations does not lower this figure, and a 32-bit mark with a ternary template cannot clear random data by much more on this channel.
+  The four sectors with a mark pass.
+  The search window should therefore close soon after the expected mark, because a window that runs on after a missed mark can report a false one.
+
+Other observations:
+
+* In ``drift``, reader 1's gain code moves from 44 to about 51 over the first 6,000 cycles of tracking and then stays within 3 codes.
+  The gain loop aims at the preamble's peak in acquisition and at ``t / 2`` in tracking, and the LMS, which weights the readers for the least error of ``y``, lowers reader 1's share, so the tracking gain loop raises its code.
+  The phase difference does not move.
+* In ``window``, once the leading reader saturates the early decisions are wrong, so the other reader's phase is not predicted and the run checks only the leading reader's bit.
+* The window gives 1.5 samples either side of its centre, and 30 ppm over 40,000 cycles takes 1.2 of them.
+  What is left must hold the settled phase's distance from the centre, which the specification does not bound.
+  The scenarios place the sampling instant near the centre.
+* An automatic replay after a miss plays the same samples with the same configuration, so it misses again (``miss``).
+
+Deliberate failures were seen: a flipped expected bit in ``clk.hex`` and in ``pclk.hex``, a shortened ``clk.hex``, a missing run folder, a copy of the RTL with ``dec_rel[5]`` inverted (port and rule failures), and a copy with ``apb_pslverr`` forced high in reset, each ended with ``BENCH FAIL``.
+A bench copy with a short watchdog printed the watchdog message and failed.
+The generator's checks were seen to fail on the scenario mistakes found while writing them.
+
+Not covered here: gate-level simulation, coverage and mutants (run by the sign-off tool), scan shift, ``EQ_TAPS`` other than 10, a negative frequency error at the bound over the longest gate, and a pclk period that is not four clk periods.
+
+Regenerating
+------------
+
+``python3 -m model.generate`` from the repository root rewrites every run folder and ``tests/cases/README.txt``, using two processes.
+``python3 -m model.generate NAME ...`` rewrites some runs only.
+It prints each run's checks and ends with a non-zero status when any check fails, after writing the vectors.
+The vectors come from the model, so any change to the model or to the configuration rules needs a new set.

@@ -1,0 +1,105 @@
+// Eight-state add-compare-select with modular path metrics and the early decision of the best state.
+module rdch_acs (
+  input  logic clk,
+  input  logic rst,
+  input  logic [15:0][5:0] bm,
+  output logic early_bit,
+  output logic [63:0] word,
+  output logic [7:0][7:0] rel_metric
+);
+
+  logic [7:0][9:0] path_metric;
+
+  // ADD COMPARE SELECT
+  logic [7:0][9:0] metric_next;
+  logic [7:0] decision_next;
+  logic [7:0][6:0] difference_next;
+
+  for (genvar s = 0; s < 8; s++) begin : g_state
+    localparam int ORIGIN = (2 * s) % 8;
+
+    logic [9:0] candidate0;
+    logic [9:0] candidate1;
+    logic [9:0] rising;
+    logic [9:0] falling;
+    logic [9:0] magnitude;
+
+    assign candidate0 = path_metric[ORIGIN] + 10'(bm[2*s]);
+    assign candidate1 = path_metric[ORIGIN+1] + 10'(bm[2*s+1]);
+
+    // Both differences are formed in parallel so the magnitude needs no negation after the compare.
+    assign rising = candidate1 - candidate0;
+    assign falling = candidate0 - candidate1;
+    assign decision_next[s] = rising[9];
+    assign metric_next[s] = rising[9] ? candidate1 : candidate0;
+    assign magnitude = rising[9] ? falling : rising;
+    assign difference_next[s] = (magnitude > 127) ? 7'd127 : magnitude[6:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      path_metric <= '0;
+      word <= '0;
+    end else begin
+      path_metric <= metric_next;
+      word <= {difference_next, decision_next};
+    end
+  end
+
+  // BEST STATE
+  // All 28 pairwise comparisons run in parallel. ahead[h][l] is set when state h has the lower
+  // metric than state l (h > l), and the best state is ahead of every lower state and not
+  // behind any higher one, so ties go to the lower index.
+  logic ahead [8][8];
+  logic [7:0] best;
+  logic [9:0] best_metric;
+
+  for (genvar h = 1; h < 8; h++) begin : g_high
+    for (genvar l = 0; l < h; l++) begin : g_low
+      logic [9:0] lead;
+
+      assign lead = path_metric[h] - path_metric[l];
+      assign ahead[h][l] = lead[9];
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      best[s] = 1'b1;
+      for (int a = 0; a < s; a++) begin
+        best[s] = best[s] & ahead[s][a];
+      end
+      for (int a = s + 1; a < 8; a++) begin
+        best[s] = best[s] & ~ahead[a][s];
+      end
+    end
+  end
+
+  always_comb begin
+    best_metric = '0;
+    for (int s = 0; s < 8; s++) begin
+      best_metric = best_metric | (best[s] ? path_metric[s] : 10'd0);
+    end
+  end
+
+  // RELATIVE METRICS
+  logic [7:0][7:0] rel_next;
+
+  for (genvar s = 0; s < 8; s++) begin : g_relative
+    logic [9:0] offset;
+
+    assign offset = path_metric[s] - best_metric;
+    assign rel_next[s] = (offset > 255) ? 8'd255 : offset[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_bit <= 1'b0;
+      rel_metric <= '0;
+    end else begin
+      early_bit <= |best[7:4];
+      rel_metric <= rel_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+// Behavioural model of the 128x64 SRAM macro, whose kit view is an empty stub.
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input [6:0] addr_in,
+  input we_in,
+  input [63:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // A write returns the word it replaces
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

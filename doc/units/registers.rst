@@ -354,6 +354,7 @@ Both resets must be asserted together at power-up, which is the only time at whi
 
 ``prst`` reaches the clk logic within two clk edges, while the pclk registers first act on it at the next pclk edge.
 clk therefore stops landing and executing before the held words return to their defaults.
+This holds while two clk periods are shorter than one pclk period, which the nominal clocks meet with a factor of two to spare.
 
 Timing of the handshakes
 ^^^^^^^^^^^^^^^^^^^^^^^^

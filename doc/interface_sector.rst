@@ -1,0 +1,54 @@
+Sectors at the ports
+--------------------
+
+The block works on a sector while the effective gate (``fmt_read_gate`` high and ``fmt_servo_gate`` low) is high.
+A sample belongs to the sector when it is captured two edges after an edge that captured the effective gate high.
+Before the first sector after a clk reset, a configuration must have landed, and a gate that was already high when it landed is ignored until it falls and rises again.
+
+Each sector starts with acquisition (``acq_len`` cycles), then searches for the mark for ``search_len`` cycles.
+When the mark is found, ``dec_sync_found`` rises in the cycle after the detection and stays high until the end of the sector.
+The bits after the mark leave on ``dec_valid``, ``dec_bit`` and ``dec_rel`` at one bit per cycle, at a fixed latency of 401 cycles from the sample at the port to its bit at the port (at the middle window offset), and ``dec_sector_start`` pulses with the first of them.
+The last bit is the one of the last sample of the sector.
+While ``dec_valid`` is low, ``dec_bit`` and ``dec_rel`` are 0.
+
+The codes on ``afe_gain0``, ``afe_gain1``, ``afe_offset0`` and ``afe_offset1`` change only during a live sector.
+They hold while the gate is low, during the servo gate and during a replay.
+
+Replay
+~~~~~~
+
+A replay plays the captured samples of the last live sector through the front ends while the gate is low.
+It is started by the COMMAND register, or by a sync miss when ``miss_replay_en`` is set.
+A sector whose mark was missed keeps its first 2,048 cycles at most, from the gate's rise, and its replay runs acquisition and search again.
+A sector that ran past 2,048 cycles after its rise keeps its last 2,048 cycles, and its replay plays them in time order from the oldest, in tracking, with every bit valid and ``dec_sector_start`` on the first.
+A rise of the effective gate aborts a replay at once, and the new sector starts normally.
+The bits of the replay that were already on their way still leave the block.
+
+The full rules, with the cycle of each change and the table of the gates against a replay, are in the specification's section on sector control.
+
+Sector spacing
+~~~~~~~~~~~~~~
+
+The flags that travel with the bits to the output are exact when the first data bits of consecutive sectors are at least 389 cycles apart.
+A replay that finds its mark and is then aborted by a rising gate can come closer than that.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous, each taken through a two-flop synchronizer.
+A pulse of one cycle of its own clock is enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - clk domain
+     - pclk domain and APB
+   * - ``rst_n`` alone
+     - every register returns to its reset value within three ``clk`` edges, so the codes return to 32, any sector or replay stops and ``dec_valid`` falls. The configuration is lost and "configuration needed" rises.
+     - the APB registers keep their values. Accesses to clk-side registers end with PSLVERR until the configuration has been sent again and has landed. Configuration registers stay accessible.
+   * - ``presetn`` alone
+     - the block keeps working on its configuration. "Configuration needed" rises through the synchronized pclk reset and the defaults are sent, landing only when the gate is low, no replay runs and the last sector has drained.
+     - the APB registers return to their defaults. ``apb_pready`` stays low while the pclk domain is in reset, so no access completes.
+
+An access in the first ``pclk`` cycle after a reset ends behaves as the register section gives.

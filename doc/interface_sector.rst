@@ -29,8 +29,9 @@ The full rules, with the cycle of each change and the table of the gates against
 Sector spacing
 ~~~~~~~~~~~~~~
 
-The flags that travel with the bits to the output are exact when the first data bits of consecutive sectors are at least 389 cycles apart.
-A replay that finds its mark and is then aborted by a rising gate can come closer than that.
+The flags that travel with the bits to the output pass through a queue of eight changes.
+They are exact when the first data bits of sector k and sector k + 2 are at least 389 cycles apart.
+A replay aborted by a rising gate after it found its mark uses one sector of that allowance, so chained aborts or back-to-back sectors shorter than about 190 cycles can break it.
 
 Resets
 ------

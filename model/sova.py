@@ -2,7 +2,7 @@ PASS_LENGTH = 128
 PHASE_RESET = 120
 PHASE_MODULUS = 512
 FLAG_DELAY = 389
-FLAG_DEPTH = 4
+FLAG_DEPTH = 8
 BUSY_HOLD = 389
 
 # Phase counter values, modulo the pass length, at which the control strobes fire

@@ -54,17 +54,12 @@ module rdch_sova (
       write_address <= 7'd127;
       read_address <= 7'd127;
     end else begin
-      if (write_bank == 2'd2) begin
-        write_bank <= 2'd0;
-        write_address <= write_address + 7'd1;
-      end else begin
-        write_bank <= write_bank + 2'd1;
-      end
-
+      write_bank <= (write_bank == 2'd2) ? 2'd0 : write_bank + 2'd1;
+      write_address <= write_address + 7'(write_bank == 2'd2);
       if (pass_phase == PHASE_READ_RELOAD) begin
         read_address <= write_address;
-      end else if (write_bank != 2'd0) begin
-        read_address <= read_address - 7'd1;
+      end else begin
+        read_address <= read_address - 7'(write_bank != 2'd0);
       end
     end
   end

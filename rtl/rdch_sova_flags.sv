@@ -31,24 +31,24 @@ module rdch_sova_flags (
 
   // CHANGE QUEUE
   // Each entry holds the phase at which it leaves and the flag pair from then on
-  logic [3:0][10:0] queue;
-  logic [1:0] head;
-  logic [1:0] tail;
-  logic [2:0] count;
+  logic [7:0][10:0] queue;
+  logic [2:0] head;
+  logic [2:0] tail;
+  logic [3:0] count;
   logic pop;
   logic push;
   logic [10:0] head_entry;
 
   assign head_entry = queue[head];
-  assign pop = (count != 3'd0) & (head_entry[10:2] == phase);
-  assign push = change & ((count != 3'd4) | pop);
+  assign pop = (count != 4'd0) & (head_entry[10:2] == phase);
+  assign push = change & ((count != 4'd8) | pop);
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
+  for (genvar e = 0; e < 8; e++) begin : g_entry
     logic entry_enable;
     logic entry_clk;
     logic [10:0] entry_q;
 
-    assign entry_enable = rst | (push & (tail == 2'(e)));
+    assign entry_enable = rst | (push & (tail == 3'(e)));
 
     rdch_clock_gate u_gate (
       .clk(clk),
@@ -74,9 +74,9 @@ module rdch_sova_flags (
       tail <= '0;
       count <= '0;
     end else begin
-      head <= head + 2'(pop);
-      tail <= tail + 2'(push);
-      count <= count + 3'(push) - 3'(pop);
+      head <= head + 3'(pop);
+      tail <= tail + 3'(push);
+      count <= count + 4'(push) - 4'(pop);
     end
   end
 

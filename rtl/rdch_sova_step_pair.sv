@@ -35,9 +35,9 @@ module rdch_sova_step_pair (
   end
 
   // SECOND STEP
-  // Each of the four two-step paths into q is summed straight from the costs at time t, so the
-  // second add does not wait for the first select. The first step's compare then only picks
-  // between finished sums.
+  // The four two-step paths from q are summed straight from the costs at time t, and all four
+  // low-against-high compares run beside the first step's compare, which then only selects among
+  // finished results. A path is named by its successor at t-1 and then by the one at t.
   for (genvar q = 0; q < 8; q++) begin : g_end
     localparam int LOW = q / 2;
     localparam int HIGH = q / 2 + 4;
@@ -49,9 +49,10 @@ module rdch_sova_step_pair (
     logic [8:0] path_low_high;
     logic [8:0] path_high_low;
     logic [8:0] path_high_high;
+    logic [3:0] below;
     logic [8:0] via_low;
     logic [8:0] via_high;
-    logic [9:0] margin;
+    logic low_wins;
 
     assign low_penalty = (older_word[LOW] == PARITY) ? 7'd0 : older_word[8+7*LOW +: 7];
     assign high_penalty = (older_word[HIGH] == PARITY) ? 7'd0 : older_word[8+7*HIGH +: 7];
@@ -61,11 +62,16 @@ module rdch_sova_step_pair (
     assign path_high_low = 9'(cost[HIGH/2]) + 9'(first_low_penalty[HIGH]) + 9'(high_penalty);
     assign path_high_high = 9'(cost[HIGH/2+4]) + 9'(first_high_penalty[HIGH]) + 9'(high_penalty);
 
+    assign below[0] = (path_low_low < path_high_low);
+    assign below[1] = (path_low_low < path_high_high);
+    assign below[2] = (path_low_high < path_high_low);
+    assign below[3] = (path_low_high < path_high_high);
+
     assign via_low = first_low_wins[LOW] ? path_low_low : path_low_high;
     assign via_high = first_low_wins[HIGH] ? path_high_low : path_high_high;
-    assign margin = 10'(via_low) - 10'(via_high);
+    assign low_wins = below[{~first_low_wins[LOW], ~first_low_wins[HIGH]}];
 
-    assign end_cost[q] = margin[9] ? via_low : via_high;
+    assign end_cost[q] = low_wins ? via_low : via_high;
   end
 
 endmodule

@@ -380,10 +380,10 @@ No output depends on a word from before a reset, because a replay reads only wor
 Spacing of sectors
 ^^^^^^^^^^^^^^^^^^
 
-The flag queue of ``rdch_sova`` is exact when the first data bits of consecutive sectors are at least 389 cycles apart.
+The flag queue of ``rdch_sova`` holds eight changes, so the flags are exact when the first data bits of sector k and sector k + 2 are at least 389 cycles apart.
 The unit does not hold sectors apart.
 The smallest spacing it produces is about ``A + 11`` cycles, for a short live sector followed by another after a one-cycle gap, or for a replay that found its mark just before a rise aborted it.
-Ordinary sectors are thousands of cycles long, but the abort case can occur in service.
+One such abort fits in the queue, while chained aborts or several very short sectors do not.
 
 Implementation
 ^^^^^^^^^^^^^^

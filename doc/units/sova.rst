@@ -4,8 +4,8 @@ Soft-output backward pass
 ``rdch_sova`` turns the ACS words into hard decisions with reliabilities.
 The reliability is the max-log value c(M1 - M0) of "Signal Space Detection for DVD Optical Recording" (section V), the metric distance between the best path and the best path with the other bit, taken over a window of 128 to 255 steps.
 The words of the last 384 steps rotate through three 128x64 banks.
-Every 128 cycles a backward pass walks 256 steps back from its newest step over all eight states, two steps per cycle.
-Its first 128 steps only warm up, and the next 128 give 128 decided bits, which leave in reverse order.
+Every 128 cycles a backward pass starts at a new step and walks 255 steps back over all eight states, two steps per cycle.
+It decides the bits of its 128 oldest times, each after at least 128 steps of warm-up, and these bits leave in reverse order.
 Two 128-entry output buffers put them back in time order, one bit per cycle.
 The data and first-bit flags reach the output by their own path with the same latency.
 
@@ -206,11 +206,14 @@ Flags
 The flags do not travel with the word, which has no spare bit.
 Instead a queue in ``rdch_sova_flags`` keeps the changes of the pair (``data_flag``, ``first_flag``).
 When the pair in cycle c differs from the pair of cycle c - 1 (taken as (0, 0) in cycle 0), the change is queued, and in cycle c + 389 it sets ``dec_valid`` and ``dec_sector_start`` from cycle c + 390 on.
-The queue has four entries.
-A change that finds four entries queued, none of which leaves in that cycle, is dropped, and the output flags keep their previous values until the next change arrives.
+The queue has eight entries.
+A change that finds eight entries queued, none of which leaves in that cycle, is dropped, and the output flags keep their previous values until the next change arrives.
 
-The flags are exact when there are at most four changes of the pair in any 389 consecutive cycles.
-A sector with its first flag on its first data bit makes at most three changes, so the rule holds when the first data bits of consecutive sectors are at least 389 steps apart.
+The flags are exact when there are at most eight changes of the pair in any 389 consecutive cycles.
+A sector with its first flag on its first data bit makes at most three changes.
+When the first data bits of sectors k and k + 2 are at least 389 steps apart, any 389 cycles hold at most seven changes, so the rule holds.
+A replay aborted by a rising gate just after its mark is followed by the data of the next live sector about ``acq_len`` + 11 cycles later.
+This is covered as long as the sector after that live sector starts at least 389 steps after the replay.
 The sector unit must keep to this spacing.
 
 ``busy`` comes from a counter that is loaded with 389 by every cycle with ``data_flag`` set, because the last data step to enter is always the last to leave.
@@ -228,7 +231,9 @@ Implementation
 
 The two steps of a cycle are the critical path of the unit.
 ``rdch_sova_step_pair`` computes the first step in the usual way for the costs at time t-1, which go to extraction.
-For the second step it sums each of the four two-step paths into a state directly from the costs at time t and both penalties, and the first step's compare only selects among these sums.
+For the second step it sums each of the four two-step paths from a state directly from the costs at time t and both penalties.
+It compares each path through the low successor with each path through the high one, in parallel with the first step's compare.
+The first step's results then only select among finished sums and compare results, so the path from the cost register back to itself holds one three-input add and one compare, followed by selects, the saturation and the load of a new pass.
 The sums stay below 512, so the step pair works on 9 bits and saturates once at the end.
 This is exact because the saturation commutes with the minimum and with adding a non-negative penalty.
 
@@ -261,6 +266,8 @@ The unit test drives this case.
 Unit test
 ^^^^^^^^^
 
-``tests/unit/sova/run.sh`` writes vectors from the model into the build folder, builds the testbench with Verilator and compares every output in every cycle.
-The vectors come from an 8-state detector on a 4-tap target with noise, the directed case, a one-cycle reset with a data flag set on both sides of it, changes of ``rel_scale`` in mid-sector, and a stretch of random words, metrics and flags that overflows the flag queue.
+``tests/unit/sova/run.sh`` writes vectors from the model into the build folder, builds the testbench with Verilator and compares every output in every cycle from the first reset on.
+It then runs the same testbench in Icarus, where an unknown output after reset also fails.
+The macro is simulated by the behavioural model in ``tb/fakeram7_128x64.sv``, because the kit ships only an empty view of it.
+The vectors come from an 8-state detector on a 4-tap target with noise, sectors as close as the flag rule allows, the directed case, a one-cycle reset with a data flag set on both sides of it, changes of ``rel_scale`` in mid-sector, and a stretch of random words, metrics and flags that overflows the flag queue.
 Before the vectors are written, the script checks the model against the definitions of this section: every valid bit and reliability from its own backward pass, the flag and ``busy`` rows of the output table, the sent bits at low noise, and the directed case.

@@ -211,11 +211,20 @@ def main():
     stimulus.reset(3)
     steps = 6000
     words, rels, sent = acs_stream(steps, noise=2.0, seed=11)
-    spans = [(300, 1500), (2200, 1), (2700, 900), (3700, 1800)]
+    spans = [(300, 1500), (2200, 1), (2260, 30), (2700, 900), (3700, 1800)]
     origin = len(stimulus.cycles)
     stimulus.segment(words, rels, sectors(steps, spans), lambda cycle: 64)
     rule_windows.append((origin, len(stimulus.cycles) - 1))
     traffic = (origin, sent, spans)
+
+    # Sectors as close as the flag rule allows, three first data bits in every 390 steps
+    stimulus.reset(1)
+    words, rels, _ = acs_stream(2000, noise=2.0, seed=14)
+    starts = [100, 351, 489, 740, 878, 1129, 1267, 1518]
+    spans = [(start, 250 if index % 2 == 0 else 2) for index, start in enumerate(starts)]
+    origin = len(stimulus.cycles)
+    stimulus.segment(words, rels, sectors(2000, spans), lambda cycle: 64)
+    rule_windows.append((origin, len(stimulus.cycles) - 1))
 
     # Directed case where the max-log rule and the ML-merge rule differ
     stimulus.reset(1)

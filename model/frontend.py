@@ -21,6 +21,9 @@ CODE_RESET = 32 << CODE_FRACTION_BITS
 # ANALOG FRONT END
 AFE_DELAY = 4
 
+# Edges from the input register to the phase update, by window offset
+LOOP_EDGES = (13, 14, 15)
+
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1

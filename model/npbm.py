@@ -3,15 +3,15 @@ def wrap_signed(value, bits):
     return ((value + half) & ((1 << bits) - 1)) - half
 
 
+# Target t(b, b') = g0 (2b - 1) + g1 (2b' - 1), indexed [b][b']
 def target_levels(cfg):
-    """Target t(b, b') = g0 (2b - 1) + g1 (2b' - 1), indexed [b][b']."""
     g0 = wrap_signed(cfg["g0"], 8)
     g1 = wrap_signed(cfg["g1"], 8)
     return [[g0 * (2 * newest - 1) + g1 * (2 * previous - 1) for previous in range(2)] for newest in range(2)]
 
 
+# Direct form of one branch metric, against which the pipelined model is checked
 def branch_metric(y, y_prev, y_prev2, branch, cfg):
-    """Reference form of one branch metric, used to check the pipelined model."""
     level = target_levels(cfg)
     state = branch >> 1
     b0 = (state >> 2) & 1

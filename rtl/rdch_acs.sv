@@ -36,49 +36,60 @@ module rdch_acs (
     assign difference_next[s] = (magnitude > 127) ? 7'd127 : magnitude[6:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      path_metric <= '0;
-      word <= '0;
-    end else begin
-      path_metric <= metric_next;
-      word <= {difference_next, decision_next};
-    end
-  end
-
-  // BEST STATE
-  // All 28 pairwise comparisons run in parallel. ahead[h][l] is set when state h has the lower
-  // metric than state l (h > l), and the best state is ahead of every lower state and not
-  // behind any higher one, so ties go to the lower index.
-  logic ahead [8][8];
-  logic [7:0] best;
-  logic [9:0] best_metric;
+  // PAIRWISE COMPARISONS
+  // The 28 comparisons of the new metrics are made here and registered with them, which takes them
+  // out of the best-state stage. Pair (h, l) with h > l is bit h (h - 1) / 2 + l, set when state h
+  // has the lower metric.
+  logic [27:0] ahead_next;
+  logic [27:0] ahead;
 
   for (genvar h = 1; h < 8; h++) begin : g_high
     for (genvar l = 0; l < h; l++) begin : g_low
       logic [9:0] lead;
 
-      assign lead = path_metric[h] - path_metric[l];
-      assign ahead[h][l] = lead[9];
+      assign lead = metric_next[h] - metric_next[l];
+      assign ahead_next[h*(h-1)/2+l] = lead[9];
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      best[s] = 1'b1;
-      for (int a = 0; a < s; a++) begin
-        best[s] = best[s] & ahead[s][a];
-      end
-      for (int a = s + 1; a < 8; a++) begin
-        best[s] = best[s] & ~ahead[a][s];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      path_metric <= '0;
+      word <= '0;
+      ahead <= '0;
+    end else begin
+      path_metric <= metric_next;
+      word <= {difference_next, decision_next};
+      ahead <= ahead_next;
+    end
+  end
+
+  // BEST STATE
+  // The best state is ahead of every lower state and behind no higher one, so ties go to the
+  // lower index.
+  logic [7:0] best;
+  logic [9:0] best_metric;
+
+  for (genvar s = 0; s < 8; s++) begin : g_best
+    logic [7:0] wins;
+
+    for (genvar a = 0; a < 8; a++) begin : g_rival
+      if (a < s) begin : g_lower
+        assign wins[a] = ahead[s*(s-1)/2+a];
+      end else if (a > s) begin : g_higher
+        assign wins[a] = ~ahead[a*(a-1)/2+s];
+      end else begin : g_self
+        assign wins[a] = 1'b1;
       end
     end
+
+    assign best[s] = &wins;
   end
 
   always_comb begin
     best_metric = '0;
     for (int s = 0; s < 8; s++) begin
-      best_metric = best_metric | (best[s] ? path_metric[s] : 10'd0);
+      best_metric = best_metric | ({10{best[s]}} & path_metric[s]);
     end
   end
 

@@ -46,8 +46,8 @@ module rdch_equalizer #(
   );
 
   // ERROR SIGN PIPELINE
-  // y(n) is registered in cycle n + 1, the four candidate errors in n + 2, the choice by the
-  // decision of step n - 1 in n + 3 and by that of step n in n + 4.
+  // y(n) is held in cycle n + 1 and its four candidate error signs in n + 2. The decision of
+  // step n - 1 keeps two of them for n + 3 and that of step n picks the sign for n + 4.
   logic signed [9:0] y_sum;
   logic signed [9:0] level [2][2];
   logic [1:0][1:0][1:0] candidate_next;
@@ -55,16 +55,16 @@ module rdch_equalizer #(
   logic [1:0][1:0] half;
   logic [1:0] error_sign;
 
-  assign level[1][1] = cfg.g0 + cfg.g1;
-  assign level[1][0] = cfg.g0 - cfg.g1;
-  assign level[0][1] = cfg.g1 - cfg.g0;
-  assign level[0][0] = -cfg.g0 - cfg.g1;
+  assign level[1][1] = 10'(cfg.g0) + 10'(cfg.g1);
+  assign level[1][0] = 10'(cfg.g0) - 10'(cfg.g1);
+  assign level[0][1] = 10'(cfg.g1) - 10'(cfg.g0);
+  assign level[0][0] = -10'(cfg.g0) - 10'(cfg.g1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       y_sum <= '0;
     end else begin
-      y_sum <= p0 + p1;
+      y_sum <= 10'(p0) + 10'(p1);
     end
   end
 
@@ -72,7 +72,7 @@ module rdch_equalizer #(
     for (genvar previous = 0; previous < 2; previous++) begin : g_previous
       logic signed [10:0] error;
 
-      assign error = y_sum - level[newest][previous];
+      assign error = 11'(y_sum) - 11'(level[newest][previous]);
       assign candidate_next[newest][previous] = {error[10], error != 0};
     end
   end
@@ -141,7 +141,7 @@ module rdch_equalizer #(
   assign step_negative = error_sign[1] ^ selected_regressor[1];
   assign step_nonzero = error_sign[0] & selected_regressor[0];
   assign step_size = 17'sd1 <<< cfg.lms_shift;
-  assign stepped = step_negative ? selected_store + step_size : selected_store - step_size;
+  assign stepped = step_negative ? 17'(selected_store) + step_size : 17'(selected_store) - step_size;
 
   always_comb begin
     if (!step_nonzero) begin

@@ -26,12 +26,33 @@ module rdch_equalizer_chain #(
 
   localparam int TOTAL_W = sum_width(EQ_TAPS);
 
-  // PRODUCTS
-  logic signed [PRODUCT_W-1:0] product [EQ_TAPS];
-
-  for (genvar k = 0; k < EQ_TAPS; k++) begin : g_product
-    assign product[k] = signed'(coef[k]) * z;
-  end
+  // Coefficient times sample plus the next register, in one adder tree. The coefficient is radix-4
+  // recoded because it changes at most once per LMS rotation, so the digit decode stays off the
+  // sample path.
+  function automatic logic signed [TOTAL_W-1:0] multiply_add(input logic [9:0] coefficient,
+                                                             input logic signed [7:0] sample,
+                                                             input logic signed [TOTAL_W-1:0] addend);
+    logic [2:0] window;
+    logic negative;
+    logic signed [8:0] magnitude;
+    logic signed [8:0] row;
+    logic signed [TOTAL_W-1:0] sum;
+    sum = addend;
+    for (int digit = 0; digit < 5; digit++) begin
+      window = {coefficient[2*digit+1], coefficient[2*digit], (digit == 0) ? 1'b0 : coefficient[2*digit-1]};
+      negative = window[2] & ~(window[1] & window[0]);
+      magnitude = (window == 3'b100 || window == 3'b011) ? 9'(sample) <<< 1 : 9'(sample);
+      if (window == 3'b000 || window == 3'b111) begin
+        row = '0;
+      end else if (negative) begin
+        row = ~magnitude;
+      end else begin
+        row = magnitude;
+      end
+      sum = sum + (TOTAL_W'(row) <<< (2 * digit)) + (TOTAL_W'(negative) <<< (2 * digit));
+    end
+    return sum;
+  endfunction
 
   // CHAIN
   // The rounding constant of the partial sum enters at the first register and rides along the
@@ -47,7 +68,7 @@ module rdch_equalizer_chain #(
         if (rst) begin
           acc <= ROUNDING;
         end else begin
-          acc <= product[k] + ROUNDING;
+          acc <= W'(multiply_add(coef[k], z, TOTAL_W'(ROUNDING)));
         end
       end
     end else begin : g_inner
@@ -55,7 +76,7 @@ module rdch_equalizer_chain #(
         if (rst) begin
           acc <= ROUNDING;
         end else begin
-          acc <= g_stage[k+1].acc + product[k];
+          acc <= W'(multiply_add(coef[k], z, TOTAL_W'(g_stage[k+1].acc)));
         end
       end
     end
@@ -65,7 +86,7 @@ module rdch_equalizer_chain #(
   logic signed [TOTAL_W-1:0] total;
   logic signed [TOTAL_W-9:0] scaled;
 
-  assign total = g_stage[1].acc + product[0];
+  assign total = multiply_add(coef[0], z, TOTAL_W'(g_stage[1].acc));
   assign scaled = total[TOTAL_W-1:8];
 
   always_ff @(posedge clk) begin

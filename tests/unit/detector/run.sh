@@ -1,5 +1,4 @@
 #!/bin/bash
-# Extra arguments go to gen.py, for example --corrupt 500 to check that a wrong expected value fails.
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)

@@ -22,8 +22,8 @@ def pack_coef(coef, taps):
     return pack([(coef[reader][tap], 10) for reader in (1, 0) for tap in reversed(range(taps))])
 
 
+# Inputs of the equalizer cycle by cycle, with the detector models closing the LMS loop
 class Scenario:
-    """Cycle-by-cycle inputs of the equalizer, with the detector models closing the LMS loop."""
 
     def __init__(self, taps, seed):
         self.taps = taps
@@ -83,8 +83,8 @@ class Scenario:
                 expected.write("%x\n" % result)
 
 
+# Two readers of a 1+D-like recording channel, main cursor of bit n in z(n - 3)
 def channel(rng, cycles, sigma, amplitude=40.0):
-    """Two readers of a 1+D-like recording channel, main cursor of bit n in z(n - 3)."""
     bits = rng.integers(0, 2, cycles + 8)
     levels = 2.0 * bits - 1.0
     responses = ([0.08, 1.0, 0.85, 0.25, 0.08], [0.05, 1.0, 0.9, 0.3, 0.05])

@@ -2,6 +2,7 @@ import argparse
 import math
 import multiprocessing
 import pathlib
+import re
 import sys
 import time
 
@@ -15,6 +16,10 @@ from model.registers import Registers
 from model.sector import Sector
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# The equalizer size of rdch, from its parameter's default
+EQ_TAPS = int(re.search(r"parameter int EQ_TAPS = (\d+)", (ROOT / "rtl" / "rdch.sv").read_text())[1])
+
 CASES = ROOT / "tests" / "cases"
 HEADER_MAGIC = 0x52445443
 
@@ -75,7 +80,7 @@ class Cosim:
     AFE_LAG = FRONT_END_DELAY + 1    # codes at the ports in cycle k - 4 are the ones edge k - 5 left
     latest = None
 
-    def __init__(self, name, cycles, settings, seed, eq_taps=10):
+    def __init__(self, name, cycles, settings, seed, eq_taps=EQ_TAPS):
         Cosim.latest = self
         self.name = name
         self.cycles = cycles
@@ -360,7 +365,7 @@ def tail(sigmas):
 class Design:
     """Register settings derived from a channel by least squares, at a chosen sampling phase and target."""
 
-    def __init__(self, settings, g0, g1, eq_taps=10, phase=-0.5, seed=11, noise=None):
+    def __init__(self, settings, g0, g1, eq_taps=EQ_TAPS, phase=-0.5, seed=11, noise=None):
         self.settings = settings
         self.g0 = g0
         self.g1 = g1

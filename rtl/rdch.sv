@@ -1,6 +1,6 @@
 // Two-reader detection front end of a TDMR read channel.
 module rdch #(
-  parameter int EQ_TAPS = 10
+  parameter int EQ_TAPS = 8
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -151,6 +151,40 @@ Acquisition can end up to 0.65 sample off the centre, because the early decision
 A drift beyond the window saturates the phase and sets the sticky loss-of-lock bit of that reader.
 The front-end model keeps lock over 40,000 cycles at 30 ppm from a start at the centre, and sets the bit at 40 ppm.
 
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - derivation
+   * - sample buffer
+     - 2,048 cycles of both readers
+     - four 256x32 banks, two per reader, four 7-bit samples and their four gate bits per word: 2 x 256 x 4 = 2,048 cycles
+   * - search window
+     - ``acq_len + search_len`` at most 2,000
+     - the miss is taken at most 9 cycles after the window closes, so the preamble and mark of a failed sector stay inside the 2,048 captured cycles
+   * - traceback store
+     - 384 words of 64 bits
+     - three 128x64 banks rotating by step; a pass of 2L = 256 steps starts every L = 128 cycles and reads its oldest word one cycle before it is overwritten
+   * - backward pass
+     - L = 128
+     - the first L steps warm up, so a bit is decided from at least 128 later steps, about 40 times the trellis memory
+   * - path metrics
+     - 10 bits
+     - branch metrics are at most 63 and any state is reached from any other in 3 steps, so the spread is at most 189 and the compared sums differ by at most 252, below 512
+   * - detector latency
+     - 401 cycles, sample port to decision port
+     - 10 cycles to the ACS word, 390 through the backward pass and its output buffer, 1 for the input register
+   * - timing window
+     - 3 samples
+     - 0.85 sample for 20 ppm over 40,000 cycles, with acquisition up to 0.65 sample off the centre
+   * - equalizer
+     - ``EQ_TAPS`` = 8 per reader
+     - the first synthesis at 10 taps counted about 60,300 cells without buffers and ties against the requirements' 48,000, so the smallest accepted size comes nearest
+
 Resets
 ------
 

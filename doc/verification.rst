@@ -57,6 +57,8 @@ The generator steps the model in time order, clk edges at whole nanoseconds and 
 Before each clk edge it converts the channel's analog values into port samples with the codes that the model drove at the ports four cycles earlier, as the front-end specification gives in its section on the analog front end.
 The APB master runs one transfer at a time: a setup phase, then the access phase until it samples ``apb_pready`` high.
 It can wait for a clk edge, poll a register until a condition holds and start a sector from a callback, so scenarios follow the handshake latencies of the model instead of fixed delays.
+A read drives random PWDATA, which the block must ignore.
+A clk-side read takes ``pwdata[1:0]`` into the crossing with its address, so a read that acted on these bits would give a COMMAND pulse.
 When ``presetn`` falls, the transfer in flight is dropped, as a bus that is reset with the block would drop it.
 
 A sector on the main track is a 2T preamble (1100 repeated), a 32-bit sync mark and random data.
@@ -121,13 +123,13 @@ The generator derives the settings from the channel.
      - note
    * - ``acq_len``, ``search_len``
      - 400, 400
-     - 1,600 in ``sync``
+     - ``search_len`` 1,600 in ``sync``, both 64 and 96 in the short sectors of ``config``
    * - ``gain_shift``, ``offset_shift``
      - 11, 11
      - codes settle within the acquisition
    * - ``kp_acq``, ``ki_acq``, ``kp_trk``, ``ki_trk``
      - 8, 12, 10, 14
-     -
+     - ``kp_acq`` 7 and ``ki_acq`` 11 in the short sectors of ``config``
    * - ``lms_shift``, ``adapt_en``
      - 3, 1
      -
@@ -146,6 +148,8 @@ Runs
 
 Every run starts with both resets, writes the configuration and waits until XFER_STATUS reads zero.
 The durations are Verilator run times of the RTL with ``--binary --timing`` on one thread, all eleven runs together about 5 s.
+In the sign-off bench check (``--only lock,design,bench``) the eleven runs took 4.3 to 4.6 s of simulation.
+The check's reported time of 44 to 47 s also counts the design check before it and the Verilator build, both on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +191,9 @@ The durations are Verilator run times of the RTL with ``--binary --timing`` on o
      - A sector read 10% low with offsets, then a commanded replay: the codes hold and the replay finds the mark and the same data. A second replay is aborted by a read gate 300 cycles in, before its mark: no mark or data from it, the codes hold, and the new sector runs normally.
      - 9
    * - ``+test=miss``
-     - 21,000
+     - 24,000
      - 0.5 s
-     - A damaged mark with replay on miss: two misses counted and no data. A 5,000-cycle sector searched with an unreachable threshold, then replayed after the threshold is corrected: the replay finds the mark in the kept preamble. Back-to-back sectors, then a replay that plays the second one.
+     - A damaged mark with replay on miss: two misses counted and no data. A 5,000-cycle sector searched with an unreachable threshold, then replayed after the threshold is corrected: the replay finds the mark in the kept preamble. Back-to-back sectors, then a replay that plays the second one. Then the complement of the mark as a second mark, with its own template (cut at 5%, zero positions coded 10): a sector searched with the threshold one above the peak of its window misses, and the next one, with the threshold equal to its peak, finds the mark one edge after the total reaches the threshold and gives its data.
      - 10
    * - ``+test=wrap``
      - 9,500
@@ -197,9 +201,9 @@ The durations are Verilator run times of the RTL with ``--binary --timing`` on o
      - A 3,600-cycle sector sets ``capture_wrapped``. Its commanded replay gives 2,048 valid bits, all data, equal to the last bits of the sector in time order, with one ``dec_sector_start`` on the first, and the codes hold.
      - R1
    * - ``+test=config``
-     - 12,500
-     - 0.3 s
-     - A REL_SCALE write during a sector stays pending until after its last valid bit. That sector uses scale 1.0 (odd reliabilities appear) and the next one 2.0 (none appear). A two-cycle clk reset 6 cycles before a gate rise: that gate gives no mark and no data, configuration needed is seen, and a fresh gate runs normally.
+     - 15,000
+     - 0.5 s
+     - A REL_SCALE write during a sector stays pending until after its last valid bit. That sector uses scale 1.0 (odd reliabilities appear) and the next one 2.0 (none appear). A two-cycle clk reset 6 cycles before a gate rise: that gate gives no mark and no data, configuration needed is seen, and a fresh gate runs normally. Ten refused accesses end with PSLVERR and zero read data, and SECTOR and XFER_STATUS read as before. Ten sectors of 179 cycles with one-cycle gaps find their marks and give their data, and the flag queue holds eight changes in eight of them without dropping one.
      - R2, R3
    * - ``+test=reset_clk``
      - 15,000
@@ -222,7 +226,7 @@ The generator records the ACS word and ``rel_metric`` of every cycle of ``worklo
 From them it runs the backward pass as the soft-output section of the specification defines it: the add-min recursion over all eight states from ``rel_metric`` at the newest step, 128 steps of warm-up and 128 decided steps, scaled by ``rel_scale``.
 The pass start is found by search, because most bits do not depend on it, and every one of the 39,522 valid bits then equals the block's ``dec_bit`` and ``dec_rel``.
 Hagenauer's rule is computed on the same pass: the best path traced by its survivors, and for each bit the least metric difference of a path that leaves the best path once and then follows survivors (paths that end in another state at the newest step count with their ``rel_metric``).
-The first valid bit where the two rules give different scaled reliabilities is valid bit 9, output at clk edge 1445 (26 by the max-log rule, 28 by Hagenauer's).
+The first valid bit where the two rules give different scaled reliabilities is valid bit 9, output at clk edge 1397 (24 by the max-log rule, 25 by Hagenauer's).
 
 Results
 -------
@@ -252,8 +256,78 @@ Other observations:
 Deliberate failures were seen: a flipped expected bit in ``clk.hex`` and in ``pclk.hex``, a shortened ``clk.hex``, a missing run folder, a copy of the RTL with ``dec_rel[5]`` inverted (port and rule failures), and a copy with ``apb_pslverr`` forced high in reset, each ended with ``BENCH FAIL``.
 A bench copy with a short watchdog printed the watchdog message and failed.
 The generator's checks were seen to fail on the scenario mistakes found while writing them.
+The checks of the refused accesses, the short sectors and the threshold sectors were also run on broken copies of their scenarios (a legal read among the refused accesses, four short sectors, gates of 130 cycles that overflow the queue, thresholds one higher in the second run of ``miss``, a first run of ``miss`` on another noise seed, and wrong SECTOR, XFER_STATUS and COUNTS values), and each failed.
 
-Not covered here: gate-level simulation, coverage and mutants (run by the sign-off tool), scan shift, ``EQ_TAPS`` other than 10, a negative frequency error at the bound over the longest gate, and a pclk period that is not four clk periods.
+Not covered here: gate-level simulation and coverage (run by the sign-off tool), scan shift, ``EQ_TAPS`` other than 8, a negative frequency error at the bound over the longest gate, and a pclk period that is not four clk periods.
+
+Mutants
+-------
+
+The sign-off tool's mutant check draws 30 mutants over all modules and 20 more in control logic, and runs every bench run on each one.
+It needs 26 of 30 and 14 of 20 caught.
+The runs of the previous vector set caught 25 of 30 and 15 of 20.
+We answered the survivors with the phases below, and the check now catches 28 of 30 and 18 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - mutant
+     - change
+     - why no run saw it
+     - caught now by
+   * - 1
+     - ``rdch_frontend_timing.sv`` line 86, bit 0 of ``15 - kp`` stuck at 1 (reader 1)
+     - every run used even gain shifts, for which that bit is 1 anyway
+     - ``config``, short sectors with ``kp_acq`` 7
+   * - 9
+     - ``rdch_apb_regs.sv`` line 295, the held copy of bit 0 of ``sync_template[7]`` stuck at 0
+     - position 7 of the template is 0 (code 00)
+     - ``miss``, second template, which weights position 7, at its exact threshold
+   * - 14
+     - ``rdch_sync.sv`` line 51, position 2 counted as negative for code 10 instead of 11
+     - position 2 of the template is +1, and the total moves by one only
+     - ``miss``, second template, which has -1 at position 2, so the peak falls one below its exact threshold
+   * - 90
+     - ``rdch_sova_flags.sv`` line 51, flag queue entry 1 loaded in every cycle in which it is the write position
+     - the entry is only in use when the queue holds eight changes, and no run filled it
+     - ``config``, short sectors
+   * - 94
+     - ``rdch_cdc.sv`` line 140, ``acc_write`` stuck at 1 in the command pulses
+     - the master drove zero PWDATA in reads
+     - every run, since reads drive random PWDATA (first caught in ``replay``)
+   * - 100
+     - ``rdch_apb_regs.sv`` line 130, COMMAND not write-only
+     - no run read COMMAND
+     - ``config``, refused accesses
+
+Four survivors are left, and the bars allow for them.
+By the arguments below, three of them change no port under any input.
+
+* 31, ``rdch_sector.sv`` line 253, ``~data_flag`` stuck at 1 in ``idle``.
+  ``cfg_ok`` could then rise in a cycle with ``data_flag`` high and ``sova_busy`` low.
+  ``sova_busy`` rises in the cycle after every data flag and holds for 389 cycles, so that flag must be the first one of a sector or replay.
+  A detection in cycle ``h`` needs ``run`` in cycle ``h`` and makes ``h - 8`` the first data sample, so eight more samples of the sector run after it.
+  A wrapped replay whose first sample is its only one was aborted, and the live sector that follows runs from two cycles later.
+  Either way ``run_line`` holds a running sample in the cycle of that flag, and ``idle`` stays low.
+* 93, ``rdch_npbm.sv`` line 85, the load of ``first[0]`` enabled in reset too.
+  During a reset ``first[0]`` then takes the prediction instead of 0.
+  From the second reset cycle on ``cfg`` holds its defaults and the prediction is 0, so only a one-cycle reset leaves a difference.
+  After it the target, predictors and coefficients stay at zero until a transfer lands, so every branch metric is 0 except branches 0 and 1 for one step, and the path metrics are equal again within three steps.
+  The ACS words of those steps are never decided, because a backward pass only uses words at or after the data bits it decides, and the first data bit follows the configuration and a found mark.
+  The loops hold while no sector runs.
+* 108, ``rdch_sova_buffer.sv`` line 24, row 39 of buffer 0 also loaded while buffer 1 fills.
+  The extra load comes at pass phase 88 of a period in which buffer 0 is read, after its entries 78 and 79 were read at phases 78 and 79.
+  In the next period the fill of buffer 0 rewrites the row at phase 88, before they are read again.
+  The same holds for rows 0 to 42 of either buffer, and from row 43 on the extra load comes before the read.
+
+The fourth can change an output, but no short run reaches it.
+
+* 7, ``rdch_sova_step_pair.sv`` line 31, bit 0 of ``cost[1] - cost[5]`` inverted in the first-step compare of state 2.
+  The compare then changes only when the path through state 1 is exactly one below the path through state 5 and ``cost[1] - cost[5]`` is even, and state 2 then gets a cost one too high.
+  We replayed the backward pass with this change on ACS words recorded from the model, for sectors of 2,500 valid bits.
+  The case came up fewer than 30 times per sector and changed no valid bit at noise from 2 to 8 LSB with ``rel_scale`` 64, nor at a target of g0 = g1 = 4 with ``rel_scale`` 255.
+  At g0 = g1 = 2 it changed about two valid bits per sector, at 5% bit errors, so we did not add a run for it.
 
 Regenerating
 ------------

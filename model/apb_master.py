@@ -1,3 +1,4 @@
+import random
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -38,14 +39,19 @@ class Call:
 
 @dataclass
 class ApbMaster:
-    """APB master that reacts to pready, one transfer at a time, with back-to-back transfers."""
+    """APB master that reacts to pready, one transfer at a time, with back-to-back transfers.
+    A read drives random PWDATA, which the completer must ignore."""
 
+    seed: int = 0
     timeout: int = 400
     queue: deque = field(default_factory=deque)
     done: list = field(default_factory=list)
     current: object = None
     phase: str = "idle"
     waited: int = 0
+
+    def __post_init__(self):
+        self.random = random.Random(self.seed)
 
     # PROGRAM
     def write(self, address, data, tag="", on_done=None):
@@ -115,6 +121,8 @@ class ApbMaster:
                 continue
             self.queue.popleft()
             item.start = edge
+            if not item.write:
+                item.data = self.random.getrandbits(32)
             self.current = item
             self.phase = "setup"
             return self.bus(item, 0)
@@ -127,7 +135,7 @@ class ApbMaster:
             "apb_penable": enable,
             "apb_pwrite": int(transfer.write),
             "apb_paddr": transfer.address,
-            "apb_pwdata": transfer.data if transfer.write else 0,
+            "apb_pwdata": transfer.data,
         }
 
 

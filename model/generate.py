@@ -14,6 +14,7 @@ from model.channel import FRONT_END_DELAY, Channel, ChannelSettings, converter, 
 from model.rdch import Rdch
 from model.registers import Registers
 from model.sector import Sector
+from model.sova import FLAG_DEPTH, Sova
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -88,7 +89,7 @@ class Cosim:
         self.channel = Channel(settings)
         self.random = np.random.default_rng(seed)
         self.model = Rdch(eq_taps=eq_taps)
-        self.master = ApbMaster()
+        self.master = ApbMaster(seed=seed)
 
         # CLK-DOMAIN STIMULUS, indexed by edge
         self.rst_n = np.ones(cycles + 1, dtype=np.int64)
@@ -194,7 +195,8 @@ class Cosim:
         self.presetn[first:first + count] = 0
 
     # RUN
-    def run(self):
+    def run(self, until=None):
+        """Runs every edge, or stops after the first clk edge at which `until` holds."""
         model = self.model
         codes = [(32, 32, 32, 32)] * (self.AFE_LAG + 1)
         pclk_next = 0
@@ -225,6 +227,8 @@ class Cosim:
             self.clk_out[edge] = pack_clk_outputs(outputs)
             for probe in self.probes:
                 probe(self, edge, outputs)
+            if until is not None and until():
+                return
         while pclk_next < self.pclk_edges:
             self.run_pclk(pclk_next)
             pclk_next += 1
@@ -346,8 +350,12 @@ def preamble_bits(count):
     return np.array(PREAMBLE * (count // 4 + 1))[:count]
 
 
-def ternary(value):
-    return {1: 1, -1: 3, 0: 0}[value]
+def ternary(value, zero=0):
+    return {1: 1, -1: 3, 0: zero}[value]
+
+
+def template_word(values, zero=0):
+    return sum(ternary(value, zero) << (2 * index) for index, value in enumerate(values))
 
 
 MARKS = {}
@@ -592,13 +600,16 @@ class Design:
                           f"random data {spread:.0f} rms, false mark {tail(threshold / spread):.0e} per position")
         require(risk < 2e-4, f"sync mark too weak: {self.mark_text}")
 
+    def template_for(self, mark, cut):
+        """Ternary template of another mark, cut at a fraction of its largest expected level."""
+        records = self.mark_levels(np.asarray(mark), 32, np.random.default_rng(MARK_SEED + 1))
+        template, *_ = self.mark_figures(records, cut, 1.0)
+        return [int(value) for value in template]
+
     # REGISTER IMAGE
     def registers(self):
         def fields(values):
             return sum((value & 0x3F) << (8 * index) for index, value in enumerate(values))
-
-        def template(values):
-            return sum(ternary(value) << (2 * index) for index, value in enumerate(values))
 
         image = [
             (REG_CTRL, self.adapt_en | (self.miss_replay_en << 1)),
@@ -611,8 +622,8 @@ class Design:
             (REG_PRED1_HI, fields(self.pred1[4:8])),
             (REG_PRED2_LO, fields(self.pred2[0:4])),
             (REG_PRED2_HI, fields(self.pred2[4:8])),
-            (REG_TEMPLATE_LO, template(self.template[0:16])),
-            (REG_TEMPLATE_HI, template(self.template[16:32])),
+            (REG_TEMPLATE_LO, template_word(self.template[0:16])),
+            (REG_TEMPLATE_HI, template_word(self.template[16:32])),
             (REG_THRESHOLD, self.threshold & 0xFFFF),
             (REG_REL_SCALE, self.rel_scale),
         ]
@@ -1001,6 +1012,23 @@ def transfer_probe(record):
     return probe
 
 
+def queue_probe(record):
+    """Counts the times the flag queue of the soft-output unit fills, and changes it drops."""
+    def probe(sim, edge, outputs):
+        sova = record.setdefault("sova", unit(sim.model, Sova))
+        pending = list(sova.pending)
+        previous = record["pending"]
+        pushed = bool(pending) and (not previous or pending[-1] is not previous[-1])
+        if sova.flag_level != record["level"] and not pushed:
+            record["dropped"] += 1
+        if len(pending) == FLAG_DEPTH and len(previous) < FLAG_DEPTH:
+            record["fills"] += 1
+        record["level"] = sova.flag_level
+        record["pending"] = pending
+    record.update(level=(0, 0), pending=[], fills=0, dropped=0)
+    return probe
+
+
 @scenario
 def scenario_drift():
     settings = base_settings()
@@ -1219,11 +1247,46 @@ def scenario_replay():
     return sim
 
 
+def correlation_probe(record):
+    """The correlator total that the hit compares with the threshold, in every cycle of the search window."""
+    def probe(sim, edge, outputs):
+        sector = record.setdefault("sector", unit(sim.model, Sector))
+        if sector.window:
+            record["totals"].append((edge, record["previous"]))
+        record["previous"] = sector.total
+    record.update(totals=[], previous=0)
+    return probe
+
+
+def window_totals(record, sector):
+    return [(edge, value) for edge, value in record["totals"] if sector["rise"] <= edge <= sector["fall"] + 20]
+
+
 @scenario
 def scenario_miss():
     settings = base_settings()
     design = best_design(settings, miss_replay_en=1)
-    sim = Cosim("miss", 21000, settings, seed=707)
+
+    # The thresholds at a window's peak come from a first run of the same stimulus, in which
+    # both threshold sectors are searched with an unreachable threshold
+    first, first_record = miss_program(settings, design, None)
+    first.run(until=lambda: "at" in first.named and first.edge > first.named["at"]["fall"] + 20)
+    first_totals = {tag: window_totals(first_record, first.named[tag]) for tag in ("above", "at")}
+    peaks = {tag: max(value for edge, value in totals) for tag, totals in first_totals.items()}
+    sim, record = miss_program(settings, design, peaks)
+    sim.run()
+    check_miss(sim)
+
+    # The second run must see the same totals, up to the detection
+    for tag in ("above", "at"):
+        totals = window_totals(record, sim.named[tag])
+        require(totals == first_totals[tag][:len(totals)], f"{tag}: the correlator totals differ from the first run")
+    check_threshold(sim, record, peaks)
+    return sim
+
+
+def miss_program(settings, design, peaks):
+    sim = Cosim("miss", 24000, settings, seed=707)
     boot(sim, design)
 
     # A damaged mark with replay on miss: the replay sees the same samples and misses too
@@ -1253,8 +1316,27 @@ def scenario_miss():
     write(sim, REG_COMMAND, COMMAND_REPLAY, "second replay")
     wait_edge(sim, lambda: sim.reads["second replay"][-1][0] + 2400)
     read(sim, REG_COUNTS, "counts")
-    sim.run()
 
+    # The complement of the mark as a second mark. Its template is cut at 5%, so that nearly every
+    # position counts, and codes the zero positions as 10. One sector is searched with the
+    # threshold one above the peak of its window, the next with the threshold at its peak.
+    second_mark = 1 - np.array(design.mark)
+    template = design.template_for(second_mark, 0.05)
+    write(sim, REG_TEMPLATE_LO, template_word(template[0:16], zero=2), "second template")
+    write(sim, REG_TEMPLATE_HI, template_word(template[16:32], zero=2), "second template")
+    for tag, above in (("above", 1), ("at", 0)):
+        threshold = 0x7FFF if peaks is None else peaks[tag] + above
+        write(sim, REG_THRESHOLD, threshold, f"{tag} threshold")
+        wait_transfer(sim)
+        start_sector(sim, tag, 40, 1000, ppm=0.0, fraction=start_fraction(design), mark=second_mark)
+        after(sim, tag, 300)
+    read(sim, REG_COUNTS, "threshold counts")
+    record = {}
+    sim.probes.append(correlation_probe(record))
+    return sim, record
+
+
+def check_miss(sim):
     check_boot(sim)
     damaged = sim.named["damaged"]
     check_no_data(sim, damaged["rise"], damaged["fall"] + 2600, "damaged mark and its replay")
@@ -1278,12 +1360,25 @@ def scenario_miss():
     check_sector(sim, "first", BER_BOUND, end=second["rise"] + 400)
     check_sector(sim, "second", BER_BOUND)
     command = sim.reads["second replay"][-1][0]
-    edges, bits, rel = sim.valid_bits(command, sim.cycles + 1)
+    edges, bits, rel = sim.valid_bits(command, sim.named["above"]["rise"])
     written = sim.main_bits[second["data_start"]:second["data_start"] + len(bits)]
     errors = int(np.count_nonzero(bits != written))
     sim.notes.append(f"replay after back-to-back sectors: {len(bits)} valid bits of the second sector, {errors} errors")
     require(len(bits) > 500 and errors <= allowed_errors(len(bits)), "the replay did not play the second sector")
-    return sim
+
+
+def check_threshold(sim, record, peaks):
+    before = last_read(sim, "counts")[1]
+    above = sim.named["above"]
+    check_no_data(sim, above["rise"], above["fall"] + 600, "threshold one above the peak")
+    edges, bits, rel = check_sector(sim, "at", BER_BOUND)
+    found = found_edges(sim, sim.named["at"]["rise"], sim.named["at"]["fall"] + 20)[0]
+    reached = [edge for edge, value in window_totals(record, sim.named["at"]) if value == peaks["at"]]
+    sim.notes.append(f"threshold at the peak {peaks['at']}: reached at edge {reached[0]}, mark found at edge {found}; "
+                     f"peak {peaks['above']} one below the threshold: no mark")
+    require(found == reached[0] + 1, "the mark at the threshold was not found where the total reached it")
+    after = last_read(sim, "threshold counts")[1]
+    require(after - before == (1 << 16) + 1, f"COUNTS 0x{after:08x} after the threshold sectors, 0x{before:08x} before")
 
 
 @scenario
@@ -1324,11 +1419,32 @@ def scenario_wrap():
     return sim
 
 
+SHORT_ACQ = 64
+SHORT_SEARCH = 96
+SHORT_GATE = 179
+SHORT_COUNT = 10
+
+
+def refused_accesses(design):
+    return (
+        (False, REG_COMMAND, 0, "read of COMMAND"),
+        (True, REG_STATUS, 0x7F, "write to STATUS"),
+        (True, REG_ID, 0, "write to ID"),
+        (True, REG_XFER_STATUS, 3, "write to XFER_STATUS"),
+        (True, coef_address(0, 2, live=True), 0x100, "write to COEF_NOW"),
+        (False, 0x040, 0, "read of an unmapped pclk address"),
+        (False, coef_address(1, design.eq_taps), 0, "read of a coefficient beyond EQ_TAPS"),
+        (False, REG_COMMAND + 4, 0, "read of an unmapped clk address"),
+        (True, REG_CTRL + 2, 1, "unaligned write"),
+        (True, REG_SECTOR, 1200 | (801 << 16), "SECTOR write beyond the window limit"),
+    )
+
+
 @scenario
 def scenario_config():
     settings = base_settings()
     design = best_design(settings, rel_scale=64)
-    sim = Cosim("config", 12500, settings, seed=909)
+    sim = Cosim("config", 15000, settings, seed=909)
     boot(sim, design)
 
     # A configuration written during a sector lands after its last valid bit
@@ -1351,6 +1467,35 @@ def scenario_config():
     start_sector(sim, "fresh", 40, 1600, ppm=0.0, fraction=start_fraction(design))
     after(sim, "fresh", 900)
     read(sim, REG_COUNTS, "counts")
+
+    # Accesses that must end with PSLVERR and change nothing
+    for write_access, address, value, tag in refused_accesses(design):
+        if write_access:
+            write(sim, address, value, tag)
+        else:
+            read(sim, address, tag)
+    read(sim, REG_SECTOR, "sector after refusals")
+    read(sim, REG_XFER_STATUS, "pending after refusals")
+
+    # Short sectors one cycle apart, with a short acquisition at higher gains. Every sector adds
+    # three flag changes and starts 180 cycles after the one before, so the queue holds eight
+    # changes for a while in each sector, with its write position three entries on each time.
+    write(sim, REG_SECTOR, SHORT_ACQ | (SHORT_SEARCH << 16), "short sectors")
+    write(sim, REG_LOOPS_TIMING, 7 | (11 << 4) | (design.kp_trk << 8) | (design.ki_trk << 12), "short acquisition")
+    wait_transfer(sim, "short transfer")
+
+    def chain():
+        rise = sim.edge + 40
+        for index in range(SHORT_COUNT):
+            alignment = dict(ppm=0.0, fraction=start_fraction(design)) if index == 0 else {}
+            sim.named[f"short{index}"] = sim.sector(rise, SHORT_GATE, SHORT_ACQ, preamble_extra=16, **alignment)
+            rise += SHORT_GATE + 1
+        # Each preamble overwrote the end of the sector before, so the channel is drawn again
+        sim.refresh(sim.named["short0"]["rise"] - 40, rise + 200)
+    queue = {}
+    sim.master.call(lambda: sim.probes.append(queue_probe(queue)))
+    sim.master.call(chain)
+    after(sim, f"short{SHORT_COUNT - 1}", 900)
     sim.run()
 
     check_boot(sim)
@@ -1376,6 +1521,32 @@ def scenario_config():
     check_sector(sim, "fresh", BER_BOUND)
     counts = last_read(sim, "counts")[1]
     require(counts & 0xFFFF == 1, f"{counts & 0xFFFF} marks counted since the clk reset")
+
+    for write_access, address, value, tag in refused_accesses(design):
+        transfer = [item for item in sim.master.done if item.tag == tag][-1]
+        require(transfer.error and transfer.rdata == 0, f"{tag}: ended without PSLVERR or with read data")
+    sector_value = last_read(sim, "sector after refusals")[1]
+    require(sector_value == design.acq_len | (design.search_len << 16), f"SECTOR reads 0x{sector_value:x} after the refusals")
+    require(last_read(sim, "pending after refusals")[1] == 0, "a refused write left a transfer pending")
+
+    sim.notes.append(f"short sectors: the flag queue filled {queue['fills']} times, {queue['dropped']} changes dropped")
+    require(queue["dropped"] == 0, "the flag queue dropped a change")
+    require(queue["fills"] >= FLAG_DEPTH, f"the flag queue filled only {queue['fills']} times")
+
+    # The start pulse of a sector comes after the next sector's mark, so pulses are taken in order
+    first = sim.named["short0"]
+    last = sim.named[f"short{SHORT_COUNT - 1}"]
+    starts = [int(edge) for edge in np.nonzero(sim.clk_series("dec_sector_start"))[0]
+              if first["rise"] < edge < last["fall"] + 600]
+    require(len(starts) == SHORT_COUNT, f"{len(starts)} sector starts for {SHORT_COUNT} short sectors")
+    for index, start in enumerate(starts):
+        sector = sim.named[f"short{index}"]
+        require(found_edges(sim, sector["rise"], sector["fall"] + 20), f"short{index}: the mark was not found")
+        end = starts[index + 1] if index + 1 < SHORT_COUNT else last["fall"] + 600
+        edges, bits, rel = sim.valid_bits(start, end)
+        written = sim.main_bits[sector["data_start"]:sector["data_start"] + len(bits)]
+        errors = int(np.count_nonzero(bits != written))
+        require(len(bits) > 32 and errors <= allowed_errors(len(bits)), f"short{index}: {errors} errors in {len(bits)} bits")
     return sim
 
 

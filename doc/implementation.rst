@@ -1,5 +1,5 @@
 rdch implementation
-==================
+===================
 
 rdch is built as one flat level on ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 Synthesis runs in OpenROAD-flow-scripts, and every later stage is our own Tcl script in ``flow/``, run by ``openroad`` on the database of the stage before it.
@@ -24,7 +24,7 @@ The die adds a margin of 1.08 um (four rows) on every side, which leaves room fo
 The stage writes the figures to ``build/flow/reports/2_1_floorplan.rpt``.
 The outline is fixed at RTL freeze, and ``EQ_TAPS`` changes it through the cell area alone.
 
-For the RTL as synthesized at ``EQ_TAPS`` = 10:
+For the RTL as synthesized at ``EQ_TAPS`` = 8:
 
 .. list-table::
    :header-rows: 1
@@ -32,24 +32,26 @@ For the RTL as synthesized at ``EQ_TAPS`` = 10:
    * - item
      - value
    * - standard cells, scan flops included
-     - 8,572 um2
+     - 7,891 um2
    * - macros (LEF outlines, 4 x 8.36 x 42.0 and 3 x 16.72 x 21.6 um)
      - 2,488 um2
    * - core at 53%
-     - 20,868 um2
+     - 19,583 um2
    * - core, rounded to rows and sites
-     - 182.79 x 114.21 um
+     - 177.12 x 110.70 um
    * - die
-     - 184.95 x 116.37 um
+     - 179.28 x 112.86 um
 
 The plan's first estimate of 9,800 um2 for cells and macros gave a core of about 172 x 108 um.
-The synthesized netlist is 13% larger, so the core grew in proportion.
+The synthesized cells and macros take 10,379 um2, 6% more, so the core grew in proportion.
+The swap to scan flops adds 0.073 um2 for each flop (466 um2 for 6,373 flops), which is counted in the cell area above.
+At ``EQ_TAPS`` = 10 the same RTL synthesizes to 454 um2 more cells, so one more tap per reader adds about 227 um2 of cells and 430 um2 of core.
 
 Macros
 ^^^^^^
 
 The macro stage finds the SRAMs by master name and by the unit above them (``u_sbuf`` and ``u_sova``), sorts each group by bank number, and places them by rule.
-Every macro sits against the core edge, because a row shorter than about 14 um between a macro and the edge would get no tap.
+Every macro sits against the core edge, so that no sliver of rows is left between a macro and the edge.
 Each one is then moved inward, by less than one track, until its left edge lies on the site grid and its pins lie on M4 tracks.
 
 .. list-table::
@@ -80,8 +82,8 @@ The reasons follow the data flow.
 
 - The sample buffers feed the front ends through their replay mux, and the front ends sit just east of them. The ``afe_`` pins take the band of the west edge between the two pairs.
 - The two sample pairs are mirror images about the middle of the core (MY above, R180 below), so both readers see their address and control pins at the same distance from the front ends.
-- Bank 0 faces the back of bank 1 across a 5 um channel, which carries its pin escapes and its hold buffers. The front-end logic starts beyond the 2 um halo east of bank 1.
-- The traceback banks form a column on the east edge, pins to the west, so the backward pass and the output buffers sit on the pin side. The two gaps between the banks (about 21 um each) hold the output registers next to the ``dec_`` pins.
+- Bank 0 faces the back of bank 1 across a 5 um channel, which carries its pin escapes. The 1 um of rows left between the two halos can take hold buffers for its inputs. The front-end logic starts beyond the 2 um halo east of bank 1.
+- The traceback banks form a column on the east edge, pins to the west, so the backward pass and the output buffers sit on the pin side. The two gaps between the banks (about 23 um each) hold the output registers next to the ``dec_`` pins.
 
 Every macro has a 2 um halo in which tapcell cuts the rows, so no standard cell is placed there.
 The stage stops with an error if a macro lies outside the core or off the manufacturing grid, or if two macros are closer than two halos.
@@ -111,11 +113,14 @@ Pins
    * - ``apb_*``, ``fmt_*``
      - north
      - M5
-     - anywhere along the edge, ordered by the pin placer
+     - between the sample pair and the traceback column, ordered by the pin placer
    * - ``scan_*``
      - south
      - M5
-     - anywhere along the edge
+     - between the sample pair and the traceback column
+
+Pins stand at least 0.4 um apart.
+No pin is placed on the north or south edge above or below a macro, because the placer would pull its port buffer onto the macro.
 
 Routing layers
 ^^^^^^^^^^^^^^
@@ -196,7 +201,7 @@ Constraints
 -----------
 
 The SDC is in ps and fF.
-``constraints/rdch_common.sdc`` holds everything that both modes share, and each mode file sets its clocks and the scan enable before it sources the common file.
+Each mode file sets its clocks and the scan enable, sources ``constraints/rdch_common.sdc`` for what the modes share, and then sets its own port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -206,33 +211,37 @@ The SDC is in ps and fF.
      - pclk
      - setup uncertainty
      - scan_en
+     - port budgets
    * - ``constraints/rdch_func.sdc``
      - 1,000 ps
      - 4,000 ps
      - 30 ps (clk), 120 ps (pclk)
      - 0 by case analysis
+     - the specification's, below
    * - ``constraints/rdch_shift.sdc``
      - 10,000 ps
      - 10,000 ps
      - 30 ps
      - 1 by case analysis
+     - 4,000 ps on every port
    * - ``flow/rdch_flow.sdc``
      - 1,000 ps
      - 4,000 ps
      - 30 ps (clk), 120 ps (pclk)
      - free
+     - as in ``rdch_func.sdc``
 
-Hold uncertainty is 8 ps on both clocks in every file.
-The flow's own file leaves ``scan_en`` free, so the shift paths from one flop to the next scan input are timed, and repaired for hold, together with the functional paths.
+Hold uncertainty is 8 ps on both clocks in every mode.
+The flow's file sources the functional one and then removes the case analysis on ``scan_en``, so the shift paths from one flop to the next scan input are timed, and repaired for hold, together with the functional paths.
 
 The common file sets:
 
 - derates of 5% early and late on cells and nets, and 10% on the cell delays of both SRAMs, whose views are typical only
 - ``BUFx2_ASAP7_75t_L`` as the driver of every input, and 5 fF on every output
-- the port budgets against the mean clock arrival at the registers, through ``at_mean_arrival``, with ``-min 0``
+- the mean clock arrival at the registers through ``at_mean_arrival``, which every port budget counts from
 - the bounds on the asynchronous resets and on the crossings
 
-.. list-table::
+.. list-table:: Functional port budgets
    :header-rows: 1
 
    * - ports
@@ -260,6 +269,9 @@ The common file sets:
      - clk
      - 500 ps out
 
+Every minimum delay is 0.
+In shift mode the tester drives and samples every port 4,000 ps (40% of the period) after the mean clock arrival, against the same clock as in functional mode.
+
 Every exception has its reason in a comment right above it:
 
 - ``rst_n`` and ``presetn`` reach only the first stage of their reset synchronizers. Each has an input delay of 0 against its own clock, so that the first stage is a constrained endpoint, a ``set_max_delay -ignore_clock_latency`` of one period of that clock, and ``set_false_path -hold``.
@@ -270,7 +282,7 @@ The scan ports are timed against ``clk`` until the chains are stitched. A chain 
 Flow
 ----
 
-Each stage reads the database of the stage before it and writes its own to ``build/flow/``.
+Each stage reads the database of the stage before it and writes its own to ``build/flow/results/``, with its log in ``build/flow/logs/`` and its reports in ``build/flow/reports/``.
 ``scripts/run_stage`` hashes the contents of everything a stage reads (its script, ``flow/open_stage.tcl``, the SDC, the input database, and the settings it takes from ``flow/stages.mk``) and skips the stage when the hash equals the one stored beside its output.
 ``flow/open_stage.tcl`` reads the slow-corner Liberty files (LVT and SLVT) and the SRAM views, the database and the flow SDC, and sets the parasitics, the routing layers and the cells barred from use.
 
@@ -300,7 +312,7 @@ Each stage reads the database of the stage before it and writes its own to ``bui
      - power grid, M7 reservation, supply checks
    * - ``3_1_global_place``
      - ``flow/global_place.tcl``
-     - constraint check, tie cells, port buffers, timing- and routability-driven global placement
+     - constraint check, tie cells, port buffers, timing-driven global placement
    * - ``3_2_resize``
      - ``flow/resize.tcl``
      - ``repair_design`` for slew, capacitance and fanout
@@ -311,16 +323,18 @@ Each stage reads the database of the stage before it and writes its own to ``bui
 Synthesis bars the platform's weakest drives (``*x1p*`` and ``*xp*``), the scan flops and clock gates, and ``DFFHQx4``, which has no scan twin.
 The list goes on make's command line, because the platform's configuration overwrites ``DONT_USE_CELLS``.
 The later stages free the scan flops and clock gates for resizing.
-OpenROAD runs with 8 threads in every stage, so the results repeat.
+OpenROAD runs with a fixed count of 8 threads in every stage, whatever the machine has.
 
 Global placement aims at a density of the placer's lower bound plus 20% of the remaining space.
+Its routability-driven mode is off, because on this design it ran 22 rounds without reaching its target, changed the congestion figures by a few percent and took most of the stage's 23 minutes.
 The flow stops:
 
 - in every stage, when a name in the SDC matches nothing
 - at macro placement, on an illegal macro
-- at the power grid and after each later stage, on a supply pin without a net
+- at the power grid, and after each later stage that adds cells, on a supply pin without a net
 - at the power grid and after detailed placement, when ``check_power_grid`` finds an unconnected shape or instance
 - at global placement, when ``check_setup`` finds an unconstrained endpoint, an input without a delay or an output without one
+- after detailed placement, when ``check_placement`` finds an overlap or a cell off its site
 
 Scan
 ^^^^
@@ -339,7 +353,7 @@ Make targets
    * - target
      - runs
    * - ``make synth``
-     - synthesis, into ``build/flow/1_synth.odb`` and ``1_2_yosys.v``
+     - synthesis, into ``build/flow/results/1_synth.odb`` and ``1_synth.v``
    * - ``make floorplan``
      - through the power grid
    * - ``make place``
@@ -347,16 +361,16 @@ Make targets
    * - ``make ci-flow``
      - through global placement, then ``make check-floorplan`` on that database
    * - ``make check-floorplan``
-     - ``scripts/check_floorplan`` on ``build/flow/2_1_floorplan.odb`` and the placed database (``PLACED``, by default the detailed placement)
+     - ``scripts/check_floorplan`` on ``build/flow/results/2_1_floorplan.odb`` and the placed database (``PLACED``, by default the detailed placement)
    * - ``make early``
      - ``signoff run signoff/rdch.toml --early`` on the placed database
 
-``scripts/check_floorplan`` holds the settings and the databases to the floorplan and scan targets, and prints one line for each check:
+``scripts/check_floorplan`` holds the settings and the databases to the floorplan and scan targets. It prints one line for each check and a closing count of passed and failed checks, and it fails if any check fails:
 
 - the settings of ``flow/stages.mk`` (53%, 1.6:1, 2 um halos, 5 um channels, signals up to M7, scan flops free after synthesis)
 - utilization of the floorplan database within 53% plus or minus 2, and its aspect ratio
 - the count, master, orientation, corner and pin side of every macro, and its legality
-- no standard cell and no row within a macro halo
+- no row within a macro halo, and no standard cell within one once the placement is legalized (on the global placement the cells are reported as skipped, because the placer still spreads them over blocked space)
 - every signal pin on its edge, the front-end pins between the sample pairs, and the clocks within 5 um of the north centre
 - signal pins on M7 and below, and supply pins on M9
 - a blockage on every third M7 track and on no other, and no supply shape on a reserved track
@@ -368,4 +382,5 @@ Not done yet
 - Scan chains are not stitched, so SI loops back to QN and ``scan_out`` is tied low.
 - No clock tree, hold repair, routing, fill or drop analysis has been run.
 - Setup repair after placement is limited to ``repair_design``. ``repair_timing`` has not been run.
-- Timing so far rests on placement parasitics and on the typical-only SRAM views, so every slack here is an estimate.
+- The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair will need them freed by name.
+- Timing from the placement stages rests on placement parasitics and on the typical-only SRAM views, so its slacks are estimates.

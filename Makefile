@@ -1,0 +1,85 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+NUM_CORES = 8
+include flow/stages.mk
+
+export RDCH_BUILD = build/flow
+ORFS_WORK = build/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/rdch/base
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC = $(RDCH_SDC) constraints/rdch_func.sdc constraints/rdch_common.sdc
+OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+STAGE_VARS = RDCH_LIBS RDCH_SDC RDCH_DONT_USE RDCH_UTILIZATION RDCH_ASPECT RDCH_CORE_MARGIN RDCH_MACRO_HALO \
+  RDCH_PIN_CHANNEL RDCH_DENSITY_MARGIN RDCH_MIN_ROUTING_LAYER RDCH_MAX_ROUTING_LAYER
+
+# Runs flow/SCRIPT.tcl on the previous stage's database unless nothing that it reads has changed
+define stage
+	@mkdir -p $(RDCH_BUILD)/reports
+	scripts/run_stage --name $(1) --output $(RDCH_BUILD)/results/$(1).odb --log $(RDCH_BUILD)/logs/$(1).log \
+	  --inputs flow/$(2).tcl flow/open_stage.tcl $(SDC) $(RDCH_BUILD)/results/$(3).odb --vars $(STAGE_VARS) \
+	  -- $(OPENROAD) flow/$(2).tcl
+endef
+
+.PHONY: synth floorplan place ci-flow check-floorplan early orfs-synth
+
+# SYNTHESIS
+synth:
+	@mkdir -p $(RDCH_BUILD)/results $(RDCH_BUILD)/reports
+	scripts/run_stage --name 1_synth --output $(RDCH_BUILD)/results/1_synth.odb --log $(RDCH_BUILD)/logs/1_synth.log \
+	  --inputs $(RTL) design.json flow/config.mk --vars SYNTH_DONT_USE \
+	  -- $(MAKE) --no-print-directory orfs-synth
+
+orfs-synth:
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth synth
+	cp $(ORFS_RESULTS)/1_synth.odb $(RDCH_BUILD)/results/1_synth.odb
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(RDCH_BUILD)/results/1_synth.v
+	cp $(ORFS_WORK)/reports/asap7/rdch/base/synth_stat.txt $(RDCH_BUILD)/reports/1_synth_stat.txt
+
+# FLOORPLAN
+floorplan: synth
+	$(call stage,2_1_floorplan,floorplan,1_synth)
+	$(call stage,2_2_macro_place,macro_place,2_1_floorplan)
+	$(call stage,2_3_pins,pins,2_2_macro_place)
+	$(call stage,2_4_tapcell,tapcell,2_3_pins)
+	$(call stage,2_5_pdn,pdn,2_4_tapcell)
+
+# PLACEMENT
+# Chains are stitched by location once global placement has spread the flops, ahead of repair.
+place: floorplan
+	$(call stage,3_1_global_place,global_place,2_5_pdn)
+	$(call stage,3_2_resize,resize,3_1_global_place)
+	$(call stage,3_3_detail_place,detail_place,3_2_resize)
+
+# CHECKS
+ci-flow: floorplan
+	$(call stage,3_1_global_place,global_place,2_5_pdn)
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb LEGALIZED=0
+
+PLACED ?= $(RDCH_BUILD)/results/3_3_detail_place.odb
+LEGALIZED ?= 1
+check-floorplan:
+	RDCH_FLOORPLAN_DB=$(RDCH_BUILD)/results/2_1_floorplan.odb RDCH_PLACED_DB=$(PLACED) RDCH_LEGALIZED=$(LEGALIZED) \
+	  $(OPENROAD) scripts/check_floorplan
+
+early:
+	@test -f signoff/rdch.toml || { echo "signoff/rdch.toml does not exist"; exit 1; }
+	signoff run signoff/rdch.toml -j $(NUM_CORES) --early $(PLACED) --out build/signoff/early
+
+# PROJECT CHECKS
+.PHONY: ci latency vectors
+
+latency:
+	python3 scripts/loop_latency.py
+
+vectors:
+	python3 -m model.generate --jobs 4
+
+# What CI runs: the function checks, the loop latency, the flow through global placement,
+# the early sign-off run on that database and the floorplan and scan check (inside ci-flow)
+ci:
+	signoff run signoff/rdch.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory latency
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb

@@ -1,0 +1,28 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# MODE
+# Shift mode holds the scan enable high, which selects SI on every scan flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/rdch_common.sdc
+
+# PORT BUDGETS
+# The tester drives and samples every port 4 ns from the mean clock arrival, 40% of the shift period
+set_input_delay {*}$clk_outside -max 4000 [get_ports {afe_sample0[*] afe_sample1[*] fmt_read_gate fmt_servo_gate}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {afe_sample0[*] afe_sample1[*] fmt_read_gate fmt_servo_gate}]
+set_output_delay {*}$clk_outside -max 4000 [get_ports {afe_gain0[*] afe_gain1[*] afe_offset0[*] afe_offset1[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {afe_gain0[*] afe_gain1[*] afe_offset0[*] afe_offset1[*]}]
+set_output_delay {*}$clk_outside -max 4000 [get_ports {dec_valid dec_bit dec_rel[*] dec_sync_found dec_sector_start}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {dec_valid dec_bit dec_rel[*] dec_sync_found dec_sector_start}]
+set_input_delay {*}$pclk_outside -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$pclk_outside -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$clk_outside -max 4000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$clk_outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something.
+Slack is setup at the SS corner with 5% OCV and the specification's uncertainties, as the flow reports it after the stage named.
+Hold, overflow and DRC counts come with the clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - ``synth-eq10a``
+     - first integrated RTL, ``EQ_TAPS`` = 10
+     - detailed placement
+     - -49
+     - -2,392
+     - not run
+     - not run
+     - not run
+     - cells 8,572, macros 2,488
+     - `eq_taps`_
+   * - ``synth-eq10b``
+     - b773530, ``EQ_TAPS`` = 10
+     - detailed placement
+     - -43
+     - -1,597
+     - not run
+     - not run
+     - not run
+     - cells 8,312, macros 2,488
+     - `eq_taps`_
+   * - ``place-eq8``
+     - 00db2ef, ``EQ_TAPS`` = 8
+     - detailed placement
+     - -23
+     - -410
+     - not run
+     - not run
+     - not run
+     - cells 7,891, macros 2,488, core 177.12 x 110.70 um
+     - `place_eq8`_
+   * - ``mutants-1`` to ``mutants-3``
+     - ffc50e5 to e27ce01
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants`_
+
+.. _eq_taps: eq_taps.rst
+.. _place_eq8: place_eq8.rst
+.. _mutants: mutants.rst

@@ -116,7 +116,7 @@ Second review
      - A skew setting in sync detection alone cannot be matched by the equalizer, whose main taps are fixed at the same index, so reader 1's TED cannot lock.
      - moderate
      - The skew setting is removed. The interface requires the front end to deliver both readers aligned to the same bit within the interpolator's range.
-     - ``workload`` with a 0.3 T reader offset
+     - ``workload`` with a 0.3 T reader offset; the limits of the alignment are not tested yet
    * - R5
      - With only the main tap fixed, the LMS can move its two neighbours in opposite directions, which is a small delay that the timing loop follows, so phase and taps can drift together.
      - moderate

@@ -24,6 +24,9 @@ A sector that ran past 2,048 cycles after its rise keeps its last 2,048 cycles, 
 A rise of the effective gate aborts a replay at once, and the new sector starts normally.
 The bits of the replay that were already on their way still leave the block.
 
+An APB write to a COEF register never meets an LMS update, because the configuration lands only while the gate is low and no replay runs or waits, and the LMS adapts only inside a sector or a replay.
+Each start of a sector or of an unwrapped replay reloads the programmed coefficients, and COEF_NOW shows the coefficients in use.
+
 The full rules, with the cycle of each change and the table of the gates against a replay, are in the specification's section on sector control.
 
 Sector spacing

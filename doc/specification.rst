@@ -151,6 +151,18 @@ Acquisition can end up to 0.65 sample off the centre, because the early decision
 A drift beyond the window saturates the phase and sets the sticky loss-of-lock bit of that reader.
 The front-end model keeps lock over 40,000 cycles at 30 ppm from a start at the centre, and sets the bit at 40 ppm.
 
+Floorplan and clocking
+----------------------
+
+The die is a 1.6:1 rectangle whose core holds the cells and macros at 53% utilization, derived by the floorplan stage from the synthesized area.
+Reader 0's two sample banks sit in the north-west corner and reader 1's in the south-west, with their pins facing east, and the ``afe_`` pins lie between them on the west edge.
+The front ends sit east of the banks, then the equalizer across the full height, then branch metrics and ACS.
+The three traceback banks form a column at the east edge with their pins facing west, next to the ``dec_`` pins.
+The register file sits at the north centre under the ``apb_`` and ``fmt_`` pins, and the scan pins are on the south edge.
+Signals route on M1 to M7 with every third M7 track left to the SoC, and M8 and M9 carry power.
+The clock tree starts at the north-centre ``clk`` pin, with the SRAM clock pins on the register tree.
+The implementation notes give the derivation, the grid and the flow.
+
 Sizes and margins
 -----------------
 

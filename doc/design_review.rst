@@ -28,7 +28,7 @@ First review
      - The centre tap sits at window position offset + 2, so the planned loop count of 14 held only at the newest offset and reached 16 at the oldest.
      - serious
      - The count is taken at the oldest offset. The coefficient table is read from the phase register inside the products stage and the TED is merged with the loop filter, giving 13, 14 and 15.
-     - latency report on the netlist, against ``LOOP_EDGES_*``; unit test of the front end
+     - ``scripts/loop_latency.py`` on the elaborated RTL, against ``LOOP_EDGES_*`` and the model (on the routed netlist not yet); unit test of the front end
    * - 3
      - A discarded branch on a competitor's own path (difference 1, merging into a competitor with difference 2) gives the opposite bit at cost 3, but per-state minima seeded only at maximum-likelihood states report 40.
      - serious
@@ -53,7 +53,7 @@ First review
      - With adaptation off the coefficient gate passes no edge during reset, so coefficients keep old values or stay unknown after power-up.
      - serious
      - Every clock-gate enable includes its domain's synchronized reset.
-     - ``reset_clk``; four-state reset simulation
+     - ``reset_clk``; the four-state reset simulation is not run yet
    * - 8
      - After an even number of transfers a pclk reset leaves request equal to acknowledge, so clk keeps stale settings, and a short rst_n pulse can fall between pclk edges.
      - serious

@@ -175,7 +175,9 @@ Budgets count from the mean clock arrival at the port registers.
      -
      - chain outputs, driven after stitching (low in RTL)
 
-The two readers must reach the block aligned to the same bit within the interpolator's range (three samples less the drift allowance), because each reader's timing loop works inside its own window and the equalizer adds both partial sums with their main taps at the same index.
+The two readers must reach the block aligned to the same bit within 0.3 sample, because each reader's timing loop works inside its own window and the equalizer adds both partial sums with their main taps at the same index.
+The window's three samples must also hold the drift over a sector (0.8 sample at 20 ppm over 40,000 cycles) and the distance at which acquisition settles from the centre.
+The testbench runs with reader 1 lagging by 0.3 T; a lead of 0.3 T and larger offsets are not tested.
 
 .. include:: interface_sector.rst
 

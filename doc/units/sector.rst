@@ -88,7 +88,7 @@ Notation
 
 ``x[n]`` is the value that register or input ``x`` holds in cycle ``n``, and the clock edge at the end of cycle ``n`` loads ``x[n+1]``.
 We write ``x'`` for ``x[n+1]`` in the equations, where every other name is taken in cycle ``n``.
-When ``rst`` is 1 in cycle ``n``, every register takes the value 0 in cycle ``n+1`` and nothing else happens, except the macro access of that cycle (see `Reset`_).
+When ``rst`` is 1 in cycle ``n``, every register takes the value 0 in cycle ``n+1`` and nothing else happens, except the macro access of that cycle (see `Reset of the sector unit`_).
 
 The sample of cycle ``s`` is ``sample_q[s]``.
 At the middle window offset its main response is in ``z[s+5]``, and the ACS word of its bit is in cycle ``s+10``.
@@ -369,8 +369,8 @@ Status
 
 A replay of a wrapped capture leaves ``sync_found`` as it was and keeps ``dec_sync_found`` low, since it searches for nothing.
 
-Reset
-^^^^^
+Reset of the sector unit
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``rst`` clears every register, which returns the unit to idle, drops any request or replay and forgets the capture.
 A sector cut by the reset counts neither a detection nor a miss.

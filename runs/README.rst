@@ -59,6 +59,9 @@ Hold, overflow and DRC counts come with the clock tree and routing, which no run
      -
      - `mutants`_
 
+The checks written by the project, each seen failing once on a bad input, are listed in `checks`_.
+
+.. _checks: checks.rst
 .. _eq_taps: eq_taps.rst
 .. _place_eq8: place_eq8.rst
 .. _mutants: mutants.rst

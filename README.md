@@ -35,6 +35,8 @@ Closed:
 Open (each also in `signoff/pending` where signoff judges it):
 - Four mutants survive: three that cannot reach a port (argued in `doc/verification.rst`) and one in the backward pass that needs two costs exactly one apart, which no short run reaches.
 - The sync run's own check in the generator finds one false mark on plain data, because a 32-position correlator sits only about three standard deviations above random data (see `doc/verification.rst`).
+- The front end's model shows two limits of the timing loop: a 0.4-sample phase step in the weak direction slips one bit, and acquisition can settle 0.65 sample off the window centre, so the specification states a residual frequency error of 20 ppm over the 40,000-cycle gate.
+- Only reader 1 lagging by 0.3 T is tested; a lead and the limits of the readers' alignment are not.
 - Clock tree, routing, GDS, views and the full sign-off run are not done yet.
 - The locked planned size (`cells = 96000` in `signoff/rdch.limits.toml`) is twice the requirements' 48,000 cells. It is kept as locked and listed under the project's own key in `signoff/pending`.
 
@@ -42,7 +44,7 @@ Open (each also in `signoff/pending` where signoff judges it):
 
     make ci
 
-runs the lock, design, bench and mutant checks of `signoff` (the project's sign-off command, which must be installed), the loop latency report, the flow from synthesis through global placement, `signoff run --early` on the placed database, and the floorplan and scan check. `.ci/run` installs what these use and calls it.
+(23 minutes on this machine, from a clean clone) runs the lock, design, bench and mutant checks of `signoff` (the project's sign-off command, which must be installed), the loop latency report, the flow from synthesis through global placement, `signoff run --early` on the placed database, and the floorplan and scan check. `.ci/run` installs what these use and calls it.
 Other targets: `make synth`, `make floorplan`, `make place`, `make latency`, `make vectors` (regenerates `tests/cases/`, about four minutes).
 
 Tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, Python 3 with NumPy, and `signoff`.

@@ -11,6 +11,8 @@ The picture is the placed design of run `place-eq8` (reader 0's sample banks nor
 
 ## Targets against measured figures
 
+The RTL has not changed since commit 00db2ef, so the placement figures hold for this commit; the bench and mutant figures are from commit e27ce01 and later.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 | `signoff run --only lock,design,bench`, commit of this README |

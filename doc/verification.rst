@@ -92,7 +92,7 @@ A bit centred at time m contributes ``a_m h(t - m)``, where ``h`` is the differe
    * - additive noise, each reader
      - 2.0 LSB rms (2.5 in ``sync``)
    * - residual frequency error
-     - 0 to 30 ppm, 200 ppm in ``window``
+     - 0 to 30 ppm, 200 and 1,500 ppm in ``window``
    * - gain and offset errors
      - per run, up to 10% and 3 LSB
    * - analog values
@@ -114,6 +114,7 @@ The generator derives the settings from the channel.
 * Sync mark: among 300 random marks, the one whose threshold stands highest over random data, after the risk of a miss or of a detection in the preamble is below 1e-6 per sector.
   The template is ternary from the mean expected levels of both readers, with a cut at 20%, 30% or 45% of the largest level.
   The threshold balances the two risks, with the adjacent track, the channel noise and a sampling-phase spread of 0.07 T included.
+* Two sectors of ``config`` change the detector settings: one sets every ``pred1`` to -16 (-0.5), and one uses a target of g0 = g1 = 2 with the equalizer and predictors derived for it by the rules above.
 
 .. list-table::
    :header-rows: 1
@@ -126,16 +127,16 @@ The generator derives the settings from the channel.
      - ``search_len`` 1,600 in ``sync``, both 64 and 96 in the short sectors of ``config``
    * - ``gain_shift``, ``offset_shift``
      - 11, 11
-     - codes settle within the acquisition
+     - codes settle within the acquisition; ``gain_shift`` 14 in the floor and ceiling sectors of ``window``
    * - ``kp_acq``, ``ki_acq``, ``kp_trk``, ``ki_trk``
      - 8, 12, 10, 14
-     - ``kp_acq`` 7 and ``ki_acq`` 11 in the short sectors of ``config``
+     - ``kp_acq`` 7 and ``ki_acq`` 11 in the short sectors of ``config``, ``ki_acq`` 6 and ``ki_trk`` 8 in the 1,500 ppm sector of ``window``
    * - ``lms_shift``, ``adapt_en``
      - 3, 1
-     -
+     - ``lms_shift`` 15 in the last sector of ``drift``
    * - ``rel_scale``
      - 48
-     - 16 in ``workload``, 64 then 128 in ``config``
+     - 16 in ``workload``, 64, 128 and 64 again in ``config``
    * - sync mark
      - 01100010110000110011010110011100
      - first bit written first
@@ -147,9 +148,9 @@ Runs
 ----
 
 Every run starts with both resets, writes the configuration and waits until XFER_STATUS reads zero.
-The durations are Verilator run times of the RTL with ``--binary --timing`` on one thread, all eleven runs together about 5 s.
-In the sign-off bench check (``--only lock,design,bench``) the eleven runs took 4.3 to 4.6 s of simulation.
-The check's reported time of 44 to 47 s also counts the design check before it and the Verilator build, both on a loaded machine.
+The durations are run times of the bench as the sign-off bench check builds it with Verilator (``--timing``, one thread), one run at a time, all eleven runs together 4.0 s.
+In the sign-off bench check (``--only lock,design,bench``) on a loaded machine the eleven runs took 5.3 s of simulation, and the check reported 48 s, which also counts the Verilator build.
+The design check before it took 31 s.
 
 .. list-table::
    :header-rows: 1
@@ -162,37 +163,37 @@ The check's reported time of 44 to 47 s also counts the design check before it a
      - review case
    * - ``+test=workload``
      - 42,600
-     - 0.9 s
+     - 0.6 s
      - A 40,000-cycle sector at +30 ppm with gain and offset errors and the LMS on. The mark is found, 39,522 valid bits flow without a gap, the bit error rate is 1.4e-3, neither reader loses lock, and reader 1 settles 8 to 13 phase steps behind reader 0. Every valid bit follows the max-log rule recomputed from the ACS words, and the run holds a bit where Hagenauer's rule gives another reliability.
      - 3, 4, 5, R4; loss of lock not set at the bound (1)
    * - ``+test=drift``
-     - 26,600
-     - 0.5 s
-     - 24,000 cycles of tracking at 0 ppm with the LMS on. After 8,000 cycles of settling, the reader phase difference stays within 3 phase steps and each gain code within 3 codes.
+     - 30,600
+     - 0.6 s
+     - 24,000 cycles of tracking at 0 ppm with the LMS on. After 8,000 cycles of settling, the reader phase difference stays within 3 phase steps and each gain code within 3 codes. COEF then reads back the written coefficients, and COEF_NOW reads the main taps as written and the adapted taps within 64 of them, at least one of them moved. A 2,000-cycle sector with the largest LMS step (``lms_shift`` 15) drives the coefficient stores to both limits of their 16 bits and the partial sums to both limits of their 9 bits, and the main taps stay as written.
      - R5
    * - ``+test=window``
-     - 28,000
+     - 34,000
      - 0.6 s
-     - Sectors at +200 and -200 ppm. No loss of lock after 2,000 cycles; by the end the leading reader is saturated at the window end (offset 2 phase 31, then offset 0 phase 0) with its sticky bit set, the bit stays through the gate's fall, and COMMAND clears it.
+     - Sectors at +200 and -200 ppm. No loss of lock after 2,000 cycles; by the end the leading reader is saturated at the window end (offset 2 phase 31, then offset 0 phase 0) with its sticky bit set, the bit stays through the gate's fall, and COMMAND clears it. A sector at +1,500 ppm, beyond the 977 ppm that the integrator holds, with ``ki_acq`` 6 and ``ki_trk`` 8: both integrators reach their limit and both readers lose lock, and COMMAND clears the bits. Two sectors with ``gain_ref`` 0 and 255: each gain code reaches 0 or 63 within the acquisition and stays there to its end.
      - 1
    * - ``+test=sync``
      - 18,000
-     - 0.4 s
+     - 0.3 s
      - At g0 = g1 and 2.5 LSB of noise, four sectors with starts 0.15 T either side find the mark at the right bit. Three gates over plain data (4,800 searched positions) must not report a mark.
      - 6
    * - ``+test=servo``
      - 14,000
-     - 0.3 s
-     - Servo bursts with the read gate low leave the codes and outputs unchanged. A read gate raised under the servo gate starts the sector when the servo gate falls. A servo gate raised inside a sector ends its data at the bit sampled then.
+     - 0.2 s
+     - Servo bursts with the read gate low leave the codes and outputs unchanged. A read gate raised under the servo gate starts the sector when the servo gate falls. The burst before that sector swings to 70 LSB, so the converter clips and the interpolator output saturates while the codes hold. A servo gate raised inside a sector ends its data at the bit sampled then.
      - R6
    * - ``+test=replay``
      - 13,000
-     - 0.3 s
+     - 0.2 s
      - A sector read 10% low with offsets, then a commanded replay: the codes hold and the replay finds the mark and the same data. A second replay is aborted by a read gate 300 cycles in, before its mark: no mark or data from it, the codes hold, and the new sector runs normally.
      - 9
    * - ``+test=miss``
      - 24,000
-     - 0.5 s
+     - 0.4 s
      - A damaged mark with replay on miss: two misses counted and no data. A 5,000-cycle sector searched with an unreachable threshold, then replayed after the threshold is corrected: the replay finds the mark in the kept preamble. Back-to-back sectors, then a replay that plays the second one. Then the complement of the mark as a second mark, with its own template (cut at 5%, zero positions coded 10): a sector searched with the threshold one above the peak of its window misses, and the next one, with the threshold equal to its peak, finds the mark one edge after the total reaches the threshold and gives its data.
      - 10
    * - ``+test=wrap``
@@ -201,9 +202,9 @@ The check's reported time of 44 to 47 s also counts the design check before it a
      - A 3,600-cycle sector sets ``capture_wrapped``. Its commanded replay gives 2,048 valid bits, all data, equal to the last bits of the sector in time order, with one ``dec_sector_start`` on the first, and the codes hold.
      - R1
    * - ``+test=config``
-     - 15,000
-     - 0.5 s
-     - A REL_SCALE write during a sector stays pending until after its last valid bit. That sector uses scale 1.0 (odd reliabilities appear) and the next one 2.0 (none appear). A two-cycle clk reset 6 cycles before a gate rise: that gate gives no mark and no data, configuration needed is seen, and a fresh gate runs normally. Ten refused accesses end with PSLVERR and zero read data, and SECTOR and XFER_STATUS read as before. Ten sectors of 179 cycles with one-cycle gaps find their marks and give their data, and the flag queue holds eight changes in eight of them without dropping one.
+     - 29,000
+     - 0.4 s
+     - A REL_SCALE write during a sector stays pending until after its last valid bit. That sector uses scale 1.0 (odd reliabilities appear) and the next one 2.0 (none appear). A two-cycle clk reset 6 cycles before a gate rise: that gate gives no mark and no data, configuration needed is seen, and a fresh gate runs normally. Ten refused accesses end with PSLVERR and zero read data, and SECTOR and XFER_STATUS read as before. Ten sectors of 179 cycles with one-cycle gaps find their marks and give their data, and the flag queue holds eight changes in eight of them without dropping one. A sector with every ``pred1`` at -16: backward-pass costs pass 255 after the first and after the second step of a cycle, and every valid bit follows the max-log rule with saturated costs. A 10,000-cycle sector at g0 = g1 = 2 runs at about 10% bit errors (the bound here is 15%) on metric differences of a few units, and every valid bit follows the max-log rule.
      - R2, R3
    * - ``+test=reset_clk``
      - 15,000
@@ -212,21 +213,22 @@ The check's reported time of 44 to 47 s also counts the design check before it a
      - 7, 8
    * - ``+test=reset_pclk``
      - 17,000
-     - 0.4 s
+     - 0.2 s
      - A 3-edge ``presetn`` pulse during a clk-side read, once after an even and once after an odd number of configuration transfers. The read in flight is dropped, the access set up at the first pclk edge after the pulse reads ID and the SECTOR default, the running sector finishes on its own configuration, and the sector after the rewrite runs normally.
      - 8
 
-The bit error bound is 1% plus 10 bits per sector (2% in ``sync``), since the detector's errors come in short bursts.
+The bit error bound is 1% plus 10 bits per sector (2% in ``sync``, 15% in the weak-target sector of ``config``), since the detector's errors come in short bursts.
 A bit slip or a misplaced mark gives about 50%.
 
 Soft-output rules
 ~~~~~~~~~~~~~~~~~
 
-The generator records the ACS word and ``rel_metric`` of every cycle of ``workload``.
+The generator records the ACS word and ``rel_metric`` of every cycle of ``workload`` and ``config``.
 From them it runs the backward pass as the soft-output section of the specification defines it: the add-min recursion over all eight states from ``rel_metric`` at the newest step, 128 steps of warm-up and 128 decided steps, scaled by ``rel_scale``.
 The pass start is found by search, because most bits do not depend on it, and every one of the 39,522 valid bits then equals the block's ``dec_bit`` and ``dec_rel``.
 Hagenauer's rule is computed on the same pass: the best path traced by its survivors, and for each bit the least metric difference of a path that leaves the best path once and then follows survivors (paths that end in another state at the newest step count with their ``rel_metric``).
 The first valid bit where the two rules give different scaled reliabilities is valid bit 9, output at clk edge 1397 (24 by the max-log rule, 25 by Hagenauer's).
+In ``config`` the same replay covers the last two sectors: the 2,022 valid bits with steep predictors, whose costs saturate at 255, and the 9,522 valid bits of the weak target, where ties and one-unit margins are common.
 
 Results
 -------
@@ -244,7 +246,7 @@ The generator's own checks pass in ten runs and fail in one:
 
 Other observations:
 
-* In ``drift``, reader 1's gain code moves from 44 to about 51 over the first 6,000 cycles of tracking and then stays within 3 codes.
+* In ``drift``, reader 1's gain code moves from 44 to about 52 over the first 10,000 cycles of tracking and then stays within 3 codes.
   The gain loop aims at the preamble's peak in acquisition and at ``t / 2`` in tracking, and the LMS, which weights the readers for the least error of ``y``, lowers reader 1's share, so the tracking gain loop raises its code.
   The phase difference does not move.
 * In ``window``, once the leading reader saturates the early decisions are wrong, so the other reader's phase is not predicted and the run checks only the leading reader's bit.
@@ -252,21 +254,83 @@ Other observations:
   What is left must hold the settled phase's distance from the centre, which the specification does not bound.
   The scenarios place the sampling instant near the centre.
 * An automatic replay after a miss plays the same samples with the same configuration, so it misses again (``miss``).
+* Some sectors that drive a loop to its limit are not checked against the written data: the steepest LMS step in ``drift`` (about half the bits are wrong), the 1,500 ppm sector in ``window``, and the floor and ceiling sectors in ``window``, whose gain is far off when the search window opens.
+  Their outputs are still compared bit by bit with the model.
+* In earlier vector sets the burst ahead of the masked sector in ``servo`` was overwritten by that sector's channel samples, so the servo gate was high over plain channel samples.
+  The burst is now written after the sector.
 
 Deliberate failures were seen: a flipped expected bit in ``clk.hex`` and in ``pclk.hex``, a shortened ``clk.hex``, a missing run folder, a copy of the RTL with ``dec_rel[5]`` inverted (port and rule failures), and a copy with ``apb_pslverr`` forced high in reset, each ended with ``BENCH FAIL``.
 A bench copy with a short watchdog printed the watchdog message and failed.
 The generator's checks were seen to fail on the scenario mistakes found while writing them.
 The checks of the refused accesses, the short sectors and the threshold sectors were also run on broken copies of their scenarios (a legal read among the refused accesses, four short sectors, gates of 130 cycles that overflow the queue, thresholds one higher in the second run of ``miss``, a first run of ``miss`` on another noise seed, and wrong SECTOR, XFER_STATUS and COUNTS values), and each failed.
+The checks of the limit phases failed in the same way on these copies:
 
-Not covered here: gate-level simulation and coverage (run by the sign-off tool), scan shift, ``EQ_TAPS`` other than 8, a negative frequency error at the bound over the longest gate, and a pclk period that is not four clk periods.
+* ``drift`` with the LMS off: no coefficient moved.
+* ``drift`` with ``lms_shift`` 3 in the steepest sector: no store at a limit.
+* ``window`` at 500 ppm in place of 1,500: no integrator at its limit.
+* ``window`` with ``gain_shift`` 11 in the floor and ceiling sectors: code 0 not reached within the acquisition.
+* ``servo`` with a 30 LSB burst before the masked sector: no saturation.
+* ``config`` with ``pred1`` at +10: no cost above 255.
+* ``config`` replayed at a scale 32 above the one in use: no pass start fits.
+
+Not covered here: gate-level simulation (run by the sign-off tool), scan shift, ``EQ_TAPS`` other than 8, a negative frequency error at the bound over the longest gate, and a pclk period that is not four clk periods.
+
+Coverage
+--------
+
+The sign-off tool's coverage check counts the RTL lines and branches that the eleven runs reach, with the instances of a module taken as one, and needs 90% of each.
+The previous vector set reached 968 of 986 lines (98.2%) and 420 of 434 branches (96.8%).
+The sixteen entries of its uncovered list were the COEF_NOW read path, saturations that no run drove, and the two branches argued below.
+We added the phases below, and the check now reaches 985 of 986 lines (99.9%) and 432 of 434 branches (99.5%) in 50 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 32 34
+
+   * - place
+     - function
+     - reached now by
+   * - ``rdch_cdc.sv`` lines 154 to 157
+     - COEF_NOW read select
+     - ``drift``, COEF_NOW reads after tracking
+   * - ``rdch_equalizer.sv`` lines 149 and 151
+     - coefficient store saturation
+     - ``drift``, steepest LMS step
+   * - ``rdch_equalizer_chain.sv`` lines 95 and 97
+     - partial-sum saturation
+     - ``drift``, steepest LMS step
+   * - ``rdch_frontend_interp.sv`` line 62
+     - saturation of ``z``
+     - ``servo``, full-scale burst
+   * - ``rdch_frontend_level_step.sv`` line 21
+     - code integrator held at 0
+     - ``window``, floor sector
+   * - ``rdch_frontend_timing.sv`` line 130
+     - timing integrator saturation
+     - ``window``, 1,500 ppm sector
+   * - ``rdch_sova.sv`` lines 194 and 195
+     - backward-pass cost saturation
+     - ``config``, steep predictors
+
+No input reaches the two branches left while ``scan_en`` is low:
+
+* ``rdch_acs.sv`` line 103, the saturating arm of ``rel_next``.
+  ``offset`` is a path metric less the best one.
+  Branch metrics are at most 63, and every state is reached in three steps from the best state of three steps before, so no path metric lies more than 189 above the best (the derivation of the path-metric width in the specification).
+  The metrics start equal from reset, so ``offset`` never exceeds 255.
+* ``rdch_apb_regs.sv`` line 260, the default arm of the configuration write decode.
+  The live registers are clocked only in a pclk reset and by a configuration write, and the case decodes only writes below 0x100 (COEF writes take the other branch).
+  Such a write must be mapped and not read-only, so its word index lies in 1 to 14, because writes to ID (index 0) and XFER_STATUS (index 15) end with PSLVERR.
+  With ``scan_en`` high the clock gate passes every edge, but the testbench holds ``scan_en`` low.
 
 Mutants
 -------
 
 The sign-off tool's mutant check draws 30 mutants over all modules and 20 more in control logic, and runs every bench run on each one.
 It needs 26 of 30 and 14 of 20 caught.
-The runs of the previous vector set caught 25 of 30 and 15 of 20.
-We answered the survivors with the phases below, and the check now catches 28 of 30 and 18 of 20.
+An earlier vector set caught 25 of 30 and 15 of 20.
+We answered the survivors with the phases below, which brought the check to 28 of 30 and 18 of 20.
+With the limit phases of the coverage section it catches 29 of 30 and 18 of 20 with the same draw, in 329 s on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +364,16 @@ We answered the survivors with the phases below, and the check now catches 28 of
      - ``rdch_apb_regs.sv`` line 130, COMMAND not write-only
      - no run read COMMAND
      - ``config``, refused accesses
+   * - 7
+     - ``rdch_sova_step_pair.sv`` line 31, bit 0 of ``cost[1] - cost[5]`` inverted in the first-step compare of state 2
+     - the compare changes only when the path through state 1 is exactly one below the path through state 5 and ``cost[1] - cost[5]`` is even, and the cost of state 2 that is then one too high shows only in small costs
+     - ``config``, weak target, in which five reliabilities differ by one
 
-Four survivors are left, and the bars allow for them.
-By the arguments below, three of them change no port under any input.
+Mutant 7 is rare even at the weak target.
+Replays of the backward pass with this change, on ACS words of model runs at g0 = g1 = 2 with 7,500 to 9,500 valid bits each, changed 1 to 11 valid bits per run, so a new vector set must be put through the mutant check again before its figures are quoted.
+
+Three survivors are left, and the bars allow for them.
+By the arguments below, none of them changes a port under any input.
 
 * 31, ``rdch_sector.sv`` line 253, ``~data_flag`` stuck at 1 in ``idle``.
   ``cfg_ok`` could then rise in a cycle with ``data_flag`` high and ``sova_busy`` low.
@@ -320,14 +391,6 @@ By the arguments below, three of them change no port under any input.
   The extra load comes at pass phase 88 of a period in which buffer 0 is read, after its entries 78 and 79 were read at phases 78 and 79.
   In the next period the fill of buffer 0 rewrites the row at phase 88, before they are read again.
   The same holds for rows 0 to 42 of either buffer, and from row 43 on the extra load comes before the read.
-
-The fourth can change an output, but no short run reaches it.
-
-* 7, ``rdch_sova_step_pair.sv`` line 31, bit 0 of ``cost[1] - cost[5]`` inverted in the first-step compare of state 2.
-  The compare then changes only when the path through state 1 is exactly one below the path through state 5 and ``cost[1] - cost[5]`` is even, and state 2 then gets a cost one too high.
-  We replayed the backward pass with this change on ACS words recorded from the model, for sectors of 2,500 valid bits.
-  The case came up fewer than 30 times per sector and changed no valid bit at noise from 2 to 8 LSB with ``rel_scale`` 64, nor at a target of g0 = g1 = 4 with ``rel_scale`` 255.
-  At g0 = g1 = 2 it changed about two valid bits per sector, at 5% bit errors, so we did not add a run for it.
 
 Regenerating
 ------------

@@ -10,11 +10,12 @@ import numpy as np
 
 from model.acs import Acs
 from model.apb_master import ApbMaster, Transfer
-from model.channel import FRONT_END_DELAY, Channel, ChannelSettings, converter, levels, timebase, to_port
+from model.channel import ANALOG_SCALE, FRONT_END_DELAY, Channel, ChannelSettings, converter, levels, timebase, to_port
+from model.equalizer import MAIN_TAPS, Equalizer
 from model.rdch import Rdch
 from model.registers import Registers
 from model.sector import Sector
-from model.sova import FLAG_DEPTH, Sova
+from model.sova import FLAG_DEPTH, Sova, backward_step
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -180,11 +181,11 @@ class Cosim:
         self.read_gate[rise:rise + length] = 1
         return {"rise": rise, "fall": rise + length}
 
-    def servo_burst(self, first, length):
+    def servo_burst(self, first, length, amplitude=30.0):
         """Servo gate high with a servo pattern on both readers, stronger than data and off centre."""
         require(first > self.edge + 8 and first + length + 10 < self.cycles, f"servo burst at {first} does not fit")
         self.servo_gate[first:first + length] = 1
-        pattern = 16 * (30.0 * np.sin(2 * np.pi * np.arange(length) / 6.0) + 8.0)
+        pattern = ANALOG_SCALE * (amplitude * np.sin(2 * np.pi * np.arange(length) / 6.0) + 8.0)
         for reader in range(2):
             self.analog[reader][first:first + length] = np.rint(pattern).astype(np.int64)
 
@@ -356,6 +357,13 @@ def ternary(value, zero=0):
 
 def template_word(values, zero=0):
     return sum(ternary(value, zero) << (2 * index) for index, value in enumerate(values))
+
+
+def predictor_image(pred1, pred2):
+    def fields(values):
+        return sum((value & 0x3F) << (8 * index) for index, value in enumerate(values))
+    return [(REG_PRED1_LO, fields(pred1[0:4])), (REG_PRED1_HI, fields(pred1[4:8])),
+            (REG_PRED2_LO, fields(pred2[0:4])), (REG_PRED2_HI, fields(pred2[4:8]))]
 
 
 MARKS = {}
@@ -608,9 +616,6 @@ class Design:
 
     # REGISTER IMAGE
     def registers(self):
-        def fields(values):
-            return sum((value & 0x3F) << (8 * index) for index, value in enumerate(values))
-
         image = [
             (REG_CTRL, self.adapt_en | (self.miss_replay_en << 1)),
             (REG_SECTOR, self.acq_len | (self.search_len << 16)),
@@ -618,10 +623,9 @@ class Design:
             (REG_LOOPS_TIMING, self.kp_acq | (self.ki_acq << 4) | (self.kp_trk << 8) | (self.ki_trk << 12)),
             (REG_LMS, self.lms_shift),
             (REG_TARGET, (self.g0 & 0xFF) | ((self.g1 & 0xFF) << 8)),
-            (REG_PRED1_LO, fields(self.pred1[0:4])),
-            (REG_PRED1_HI, fields(self.pred1[4:8])),
-            (REG_PRED2_LO, fields(self.pred2[0:4])),
-            (REG_PRED2_HI, fields(self.pred2[4:8])),
+        ]
+        image += predictor_image(self.pred1, self.pred2)
+        image += [
             (REG_TEMPLATE_LO, template_word(self.template[0:16])),
             (REG_TEMPLATE_HI, template_word(self.template[16:32])),
             (REG_THRESHOLD, self.threshold & 0xFFFF),
@@ -906,11 +910,12 @@ def acs_probe(record):
     return probe
 
 
-def soft_output_difference(sim, record, rel_scale, length=128):
-    """Replays the backward pass on the recorded ACS words, checks the block's reliabilities against
-    the max-log rule and returns the first valid bit where Hagenauer's rule gives another value."""
-    flags = np.array(record["flag"])
-    valid = sim.clk_series("dec_valid")
+def max_log_alignment(sim, record, rel_scale, first=0, last=None, length=128):
+    """Replays the backward pass on the recorded ACS words and finds the latency and the pass start
+    (mod length) at which every valid bit in edges first .. last - 1 follows the max-log rule."""
+    last = len(record["flag"]) if last is None else last
+    flags = np.array(record["flag"][first:last])
+    valid = sim.clk_series("dec_valid")[first:last]
     flag_rises = np.nonzero(np.diff(flags) == 1)[0] + 1
     valid_rises = np.nonzero(np.diff(valid) == 1)[0] + 1
     require(len(flag_rises) and len(valid_rises), "no data flag or valid bit to align")
@@ -918,13 +923,13 @@ def soft_output_difference(sim, record, rel_scale, length=128):
     require(np.array_equal(valid[latency:], flags[:len(flags) - latency]),
             "dec_valid is not the data flag at a fixed latency")
 
-    edges = np.nonzero(valid)[0]
+    edges = np.nonzero(valid)[0] + first
     bits = sim.clk_series("dec_bit")
     rel = sim.clk_series("dec_rel") & 31
     words = record["word"]
 
     def evaluate(alignment, budget):
-        """Times of valid bits whose max-log values disagree with the block, for passes at this alignment."""
+        """Valid bits whose max-log values disagree with the block, for passes at this alignment."""
         wrong = 0
         passes = {}
         for edge in edges[:budget]:
@@ -944,9 +949,17 @@ def soft_output_difference(sim, record, rel_scale, length=128):
     candidates = [alignment for alignment in range(length) if evaluate(alignment, 1000) == 0]
     alignment = next((value for value in candidates if evaluate(value, len(edges)) == 0), None)
     require(alignment is not None, "no pass start reproduces the block's reliabilities by the max-log rule")
+    return latency, alignment, edges
+
+
+def soft_output_difference(sim, record, rel_scale, length=128):
+    """Checks every valid bit against the max-log rule and returns the first valid bit where
+    Hagenauer's rule gives another reliability."""
+    latency, alignment, edges = max_log_alignment(sim, record, rel_scale, length=length)
     sim.notes.append(f"soft output: {len(edges)} valid bits follow the max-log rule "
                      f"(latency {latency} cycles, pass start {alignment} mod {length})")
 
+    words = record["word"]
     for index, edge in enumerate(edges):
         time_index = edge - latency
         t0 = time_index + length
@@ -962,6 +975,20 @@ def soft_output_difference(sim, record, rel_scale, length=128):
                              f"by Hagenauer's rule")
             return index, int(edge)
     raise ScenarioError("no valid bit where the max-log rule and Hagenauer's rule differ")
+
+
+def cost_probe(record):
+    """Edges at which a backward-pass cost passes 255 before saturation, after the first and after the second step."""
+    def probe(sim, edge, outputs):
+        sova = record.setdefault("sova", unit(sim.model, Sova))
+        middle = backward_step(sova.cost, sova.newer_word)
+        end = backward_step(middle, sova.older_word)
+        if max(middle) > 255:
+            record["middle"].append(edge)
+        if max(end) > 255:
+            record["end"].append(edge)
+    record.update(middle=[], end=[])
+    return probe
 
 
 @scenario
@@ -1029,12 +1056,43 @@ def queue_probe(record):
     return probe
 
 
+def read_coefficients(sim, eq_taps, live, tag):
+    for reader in range(2):
+        for tap in range(eq_taps):
+            read(sim, coef_address(reader, tap, live), tag)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def coefficient_reads(sim, tag):
+    values = [signed(value, 10) for edge, value, error in sim.reads[tag]]
+    require(not any(error for edge, value, error in sim.reads[tag]), f"a read tagged '{tag}' ended with PSLVERR")
+    half = len(values) // 2
+    return [values[:half], values[half:]]
+
+
+def equalizer_limit_probe(record):
+    """First edges at which a coefficient store and a partial sum sit at each end of their range."""
+    def probe(sim, edge, outputs):
+        equalizer = record.setdefault("equalizer", unit(sim.model, Equalizer))
+        stores = [value for row in equalizer.store for value in row]
+        for key, hit in (("store high", max(stores) == 32767), ("store low", min(stores) == -32768),
+                         ("sum high", max(equalizer.partial) == 255), ("sum low", min(equalizer.partial) == -256)):
+            if hit and key not in record["first"]:
+                record["first"][key] = edge
+    record.update(first={})
+    return probe
+
+
 @scenario
 def scenario_drift():
     settings = base_settings()
     design = best_design(settings)
     length = 24000
-    sim = Cosim("drift", length + 2600, settings, seed=202)
+    sim = Cosim("drift", length + 6600, settings, seed=202)
     boot(sim, design)
     start_sector(sim, "track", 40, length, ppm=0.0, fraction=start_fraction(design))
     for offset in range(2000, length, 2000):
@@ -1043,6 +1101,18 @@ def scenario_drift():
         read(sim, REG_CODES, "codes")
     after(sim, "track", 1000)
     read(sim, REG_STATUS, "status")
+    read_coefficients(sim, design.eq_taps, False, "programmed")
+    read_coefficients(sim, design.eq_taps, True, "in use")
+
+    # The largest LMS step moves a coefficient by half its range at every update, so the
+    # stores and the partial sums run into their limits
+    write(sim, REG_LMS, 15, "steepest step")
+    wait_transfer(sim)
+    start_sector(sim, "steepest", 40, 2000, ppm=0.0, fraction=start_fraction(design))
+    after(sim, "steepest", 600)
+    read_coefficients(sim, design.eq_taps, True, "in use after the steepest step")
+    limits = {}
+    sim.probes.append(equalizer_limit_probe(limits))
     sim.run()
 
     check_boot(sim)
@@ -1062,7 +1132,54 @@ def scenario_drift():
     for reader in range(2):
         values = [pair[reader] for pair in gains][settled]
         require(max(values) - min(values) <= 3, f"the gain code of reader {reader} wanders over {values} after settling")
+
+    # COEF reads back what was written, COEF_NOW the main taps as written and the others as adapted
+    programmed = coefficient_reads(sim, "programmed")
+    in_use = coefficient_reads(sim, "in use")
+    require(programmed == design.coef, f"COEF reads {programmed}, not the written {design.coef}")
+    moved = []
+    for reader in range(2):
+        for tap in range(design.eq_taps):
+            change = in_use[reader][tap] - programmed[reader][tap]
+            if tap in MAIN_TAPS:
+                require(change == 0, f"main tap {tap} of reader {reader} reads {in_use[reader][tap]} in use")
+            else:
+                moved.append(change)
+    sim.notes.append(f"coefficients in use after tracking, less the written ones: {in_use[0]} and {in_use[1]} "
+                     f"less {programmed[0]} and {programmed[1]}")
+    require(any(moved), "the LMS moved no coefficient")
+    require(max(abs(change) for change in moved) <= 64, f"the LMS moved a coefficient by more than 64: {moved}")
+
+    steepest = sim.named["steepest"]
+    steep_use = coefficient_reads(sim, "in use after the steepest step")
+    sim.notes.append(f"steepest step: coefficients in use {steep_use[0]} and {steep_use[1]}; "
+                     f"first edges at a limit {limits['first']}")
+    for key in ("store high", "store low", "sum high", "sum low"):
+        edge = limits["first"].get(key)
+        require(edge is not None and steepest["rise"] < edge < steepest["fall"], f"steepest step: no {key} limit in the sector")
+    for reader in range(2):
+        for tap in MAIN_TAPS:
+            require(steep_use[reader][tap] == programmed[reader][tap], f"steepest step moved main tap {tap} of reader {reader}")
     return sim
+
+
+INTEGRATOR_LIMIT = 1 << 25
+BEYOND_PPM = 1500.0
+LEVEL_SHIFT = 14
+
+
+def integrator_probe(record):
+    """First edge at which each reader's timing integrator sits at a limit."""
+    def probe(sim, edge, outputs):
+        for reader, frontend in enumerate(sim.model.frontends):
+            at_limit = frontend.integrator in (INTEGRATOR_LIMIT - 1, -INTEGRATOR_LIMIT)
+            if at_limit and reader not in record:
+                record[reader] = edge
+    return probe
+
+
+def timing_word(kp_acq, ki_acq, kp_trk, ki_trk):
+    return kp_acq | (ki_acq << 4) | (kp_trk << 8) | (ki_trk << 12)
 
 
 @scenario
@@ -1070,7 +1187,7 @@ def scenario_window():
     settings = base_settings()
     design = best_design(settings)
     length = 12000
-    sim = Cosim("window", 2 * length + 4000, settings, seed=303)
+    sim = Cosim("window", 2 * length + 10000, settings, seed=303)
     boot(sim, design)
     for tag, ppm in (("fast", 200.0), ("slow", -200.0)):
         start_sector(sim, tag, 40, length, ppm=ppm, fraction=start_fraction(design))
@@ -1082,6 +1199,27 @@ def scenario_window():
         read(sim, REG_STATUS, f"{tag} status")
         write(sim, REG_COMMAND, COMMAND_CLEAR, "clear")
         read(sim, REG_STATUS, f"{tag} cleared")
+
+    # A frequency error beyond the 977 ppm that the integrator holds, with integral gains
+    # raised so that it gets there within the acquisition
+    write(sim, REG_LOOPS_TIMING, timing_word(design.kp_acq, 6, design.kp_trk, 8), "fast integrator")
+    wait_transfer(sim)
+    start_sector(sim, "beyond", 40, 3000, ppm=BEYOND_PPM, fraction=start_fraction(design))
+    after(sim, "beyond", 1000)
+    read(sim, REG_STATUS, "beyond status")
+    write(sim, REG_COMMAND, COMMAND_CLEAR, "clear")
+    read(sim, REG_STATUS, "beyond cleared")
+
+    # Gain references that no input meets: the code runs to either end of its range in the
+    # acquisition and must stay there, not wrap
+    write(sim, REG_LOOPS_TIMING, timing_word(design.kp_acq, design.ki_acq, design.kp_trk, design.ki_trk), "timing")
+    for tag, reference in (("floor", 0), ("ceiling", 255)):
+        write(sim, REG_LOOPS_AGC, reference | (LEVEL_SHIFT << 8) | (design.offset_shift << 12), f"{tag} reference")
+        wait_transfer(sim)
+        start_sector(sim, tag, 40, 1000, ppm=0.0, fraction=start_fraction(design))
+        after(sim, tag, 100)
+    integrator = {}
+    sim.probes.append(integrator_probe(integrator))
     sim.run()
 
     check_boot(sim)
@@ -1099,6 +1237,29 @@ def scenario_window():
         require(final[1] & (1 << reader), f"{tag}: loss of lock did not stay set")
         edge, value, error = last_read(sim, f"{tag} cleared")
         require(not value & 3, f"{tag}: loss of lock not cleared by the command (STATUS 0x{value:x})")
+
+    beyond = sim.named["beyond"]
+    status = last_read(sim, "beyond status")[1]
+    sim.notes.append(f"beyond: {BEYOND_PPM:.0f} ppm, integrator at its limit from edges {integrator} "
+                     f"(sector from {beyond['rise']}), STATUS 0x{status:x}")
+    for reader in range(2):
+        edge = integrator.get(reader)
+        require(edge is not None and beyond["rise"] < edge < beyond["fall"], f"beyond: integrator {reader} never at its limit")
+    require(status & 3 == 3, f"beyond: loss of lock not set for both readers (STATUS 0x{status:x})")
+    require(not last_read(sim, "beyond cleared")[1] & 3, "beyond: loss of lock not cleared by the command")
+
+    # The gain code of each reader reaches its limit in the acquisition and holds it to the end
+    for tag, code in (("floor", 0), ("ceiling", 63)):
+        record = sim.named[tag]
+        acquisition_end = record["rise"] + design.acq_len
+        for port in ("afe_gain0", "afe_gain1"):
+            codes = sim.clk_series(port)[record["rise"]:acquisition_end]
+            reached = np.nonzero(codes == code)[0]
+            require(len(reached), f"{tag}: {port} never reached code {code} in the acquisition")
+            held = codes[reached[0]:]
+            sim.notes.append(f"{tag}: {port} at code {code} from {reached[0]} cycles after the rise "
+                             f"to the end of the acquisition at {design.acq_len}")
+            require(np.all(held == code), f"{tag}: {port} left code {code} in the acquisition")
     return sim
 
 
@@ -1140,6 +1301,20 @@ def scenario_sync():
     return sim
 
 
+SERVO_FULL_SCALE = 70.0
+
+
+def interpolator_probe(record):
+    """Edges at which an interpolator sum lies outside the 8-bit range of z."""
+    def probe(sim, edge, outputs):
+        for frontend in sim.model.frontends:
+            total = (sum(frontend.product) + 16) >> 5
+            if not -128 <= total <= 127:
+                record.append(edge)
+                break
+    return probe
+
+
 @scenario
 def scenario_servo():
     settings = base_settings(gain=(0.9, 1.1), offset=(2.0, -2.0))
@@ -1158,12 +1333,14 @@ def scenario_servo():
     sim.master.call(bursts)
     wait_edge(sim, lambda: sim.named["bursts"]["fall"] + 100)
 
-    # Read gate raised under the servo gate: the sector starts when the servo gate falls
+    # Read gate raised under the servo gate: the sector starts when the servo gate falls. This
+    # burst drives the converter to full scale, so the interpolator output saturates. The burst
+    # is written after the sector, whose channel samples would otherwise replace it.
     def masked():
         fall = sim.edge + 500
-        sim.servo_burst(fall - 400, 400)
-        sim.read_gate[fall - 300:fall] = 1
         sim.named["masked"] = sim.sector(fall, 2400, design.acq_len, ppm=0.0, fraction=start_fraction(design))
+        sim.servo_burst(fall - 400, 400, amplitude=SERVO_FULL_SCALE)
+        sim.read_gate[fall - 300:fall] = 1
     sim.master.call(masked)
     after(sim, "masked", 900)
 
@@ -1174,6 +1351,8 @@ def scenario_servo():
     after(sim, "cut", 900)
     read(sim, REG_STATUS, "status")
     read(sim, REG_COUNTS, "counts")
+    saturated = []
+    sim.probes.append(interpolator_probe(saturated))
     sim.run()
 
     check_boot(sim)
@@ -1183,6 +1362,9 @@ def scenario_servo():
     check_no_data(sim, bursts["rise"], bursts["fall"] + 400, "servo bursts")
     masked = sim.named["masked"]
     check_codes_hold(sim, masked["rise"] - 400, masked["rise"] + 2, "read gate under the servo gate")
+    clipped = [edge for edge in saturated if masked["rise"] - 400 <= edge <= masked["rise"] + 10]
+    sim.notes.append(f"masked: interpolator saturated in {len(clipped)} cycles of the full-scale burst")
+    require(clipped, "masked: the full-scale burst did not saturate the interpolator")
     check_sector(sim, "masked", BER_BOUND)
     cut = sim.named["cut"]
     stop = cut["rise"] + 1800
@@ -1423,6 +1605,10 @@ SHORT_ACQ = 64
 SHORT_SEARCH = 96
 SHORT_GATE = 179
 SHORT_COUNT = 10
+STEEP_PREDICTOR = -16
+WEAK_TARGET = 2
+WEAK_LENGTH = 10000
+WEAK_BOUND = 0.15
 
 
 def refused_accesses(design):
@@ -1440,11 +1626,20 @@ def refused_accesses(design):
     )
 
 
+def weak_design(design):
+    """The equalizer and predictors of a design fitted again to a target of WEAK_TARGET per tap."""
+    weak = Design(design.settings, WEAK_TARGET, WEAK_TARGET, eq_taps=design.eq_taps, phase=design.phase)
+    weak.derive_gain()
+    weak.derive_equalizer()
+    weak.derive_predictors()
+    return weak
+
+
 @scenario
 def scenario_config():
     settings = base_settings()
     design = best_design(settings, rel_scale=64)
-    sim = Cosim("config", 15000, settings, seed=909)
+    sim = Cosim("config", 29000, settings, seed=909)
     boot(sim, design)
 
     # A configuration written during a sector lands after its last valid bit
@@ -1496,6 +1691,31 @@ def scenario_config():
     sim.master.call(lambda: sim.probes.append(queue_probe(queue)))
     sim.master.call(chain)
     after(sim, f"short{SHORT_COUNT - 1}", 900)
+
+    # A negative predictor tap on e(n-1) adds to the branch metrics of wrong paths, so that
+    # backward-pass costs pass 255 and saturate
+    write(sim, REG_SECTOR, design.acq_len | (design.search_len << 16), "sector")
+    write(sim, REG_LOOPS_TIMING, timing_word(design.kp_acq, design.ki_acq, design.kp_trk, design.ki_trk), "timing")
+    write(sim, REG_REL_SCALE, design.rel_scale, "scale")
+    for address, value in predictor_image([STEEP_PREDICTOR] * 8, design.pred2):
+        write(sim, address, value, "steep predictors")
+    wait_transfer(sim)
+    start_sector(sim, "steep", 40, 2500, ppm=0.0, fraction=start_fraction(design))
+    after(sim, "steep", 900)
+
+    # A weak target: branch metrics and metric differences of a few units, so the backward pass
+    # meets ties and one-unit margins in most steps
+    weak = weak_design(design)
+    for address, value in weak.registers():
+        if address in (REG_CTRL, REG_TARGET) or REG_PRED1_LO <= address <= REG_PRED2_HI or address >= 0x100:
+            write(sim, address, value, "weak target")
+    wait_transfer(sim)
+    start_sector(sim, "weak", 40, WEAK_LENGTH, ppm=0.0, fraction=start_fraction(design))
+    after(sim, "weak", 900)
+    record = {}
+    sim.probes.append(acs_probe(record))
+    costs = {}
+    sim.probes.append(cost_probe(costs))
     sim.run()
 
     check_boot(sim)
@@ -1547,6 +1767,18 @@ def scenario_config():
         written = sim.main_bits[sector["data_start"]:sector["data_start"] + len(bits)]
         errors = int(np.count_nonzero(bits != written))
         require(len(bits) > 32 and errors <= allowed_errors(len(bits)), f"short{index}: {errors} errors in {len(bits)} bits")
+
+    steep = sim.named["steep"]
+    weak = sim.named["weak"]
+    check_sector(sim, "steep", BER_BOUND, end=weak["rise"])
+    saturated = {step: [edge for edge in costs[step] if steep["rise"] <= edge < weak["rise"]] for step in ("middle", "end")}
+    sim.notes.append(f"steep: backward-pass costs above 255 in {len(saturated['middle'])} cycles after the first step "
+                     f"and {len(saturated['end'])} after the second")
+    require(saturated["middle"] and saturated["end"], "steep: no backward-pass cost passed 255 after each step")
+    for tag, first, last in (("steep", steep["rise"], weak["rise"]), ("weak", weak["rise"], sim.cycles + 1)):
+        latency, alignment, edges = max_log_alignment(sim, record, design.rel_scale, first, last)
+        sim.notes.append(f"{tag}: {len(edges)} valid bits follow the max-log rule (pass start {alignment} mod 128)")
+    check_sector(sim, "weak", WEAK_BOUND)
     return sim
 
 

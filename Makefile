@@ -8,20 +8,20 @@ export RDCH_BUILD = build/flow
 ORFS_WORK = build/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/rdch/base
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC = $(RDCH_SDC) constraints/rdch_func.sdc constraints/rdch_common.sdc
+SDC = $(RDCH_SDC) constraints/rdch_func.sdc constraints/rdch_common.sdc /opt/signoff/sdc.tcl
 OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
-STAGE_VARS = RDCH_LIBS RDCH_SDC RDCH_DONT_USE RDCH_UTILIZATION RDCH_ASPECT RDCH_CORE_MARGIN RDCH_MACRO_HALO \
-  RDCH_PIN_CHANNEL RDCH_DENSITY_MARGIN RDCH_MIN_ROUTING_LAYER RDCH_MAX_ROUTING_LAYER
+STAGE_VARS = RDCH_LIBS RDCH_FAST_LIBS RDCH_SDC RDCH_DONT_USE RDCH_UTILIZATION RDCH_ASPECT RDCH_CORE_MARGIN RDCH_MACRO_HALO \
+  RDCH_PIN_CHANNEL RDCH_DENSITY_MARGIN RDCH_MIN_ROUTING_LAYER RDCH_MAX_ROUTING_LAYER RDCH_HOLD_MARGIN RDCH_SETUP_MARGIN
 
 # Runs flow/SCRIPT.tcl on the previous stage's database unless nothing that it reads has changed
 define stage
 	@mkdir -p $(RDCH_BUILD)/reports
 	scripts/run_stage --name $(1) --output $(RDCH_BUILD)/results/$(1).odb --log $(RDCH_BUILD)/logs/$(1).log \
-	  --inputs flow/$(2).tcl flow/open_stage.tcl $(SDC) $(RDCH_BUILD)/results/$(3).odb --vars $(STAGE_VARS) \
+	  --inputs flow/$(2).tcl flow/open_stage.tcl $(SDC) $(RDCH_BUILD)/results/$(3).odb $(4) --vars $(STAGE_VARS) \
 	  -- $(OPENROAD) flow/$(2).tcl
 endef
 
-.PHONY: synth floorplan place ci-flow check-floorplan early orfs-synth
+.PHONY: synth floorplan place cts route final ci-flow check-floorplan early orfs-synth
 
 # SYNTHESIS
 synth:
@@ -48,13 +48,27 @@ floorplan: synth
 # PLACEMENT
 # Chains are stitched by location once global placement has spread the flops, ahead of repair.
 place: floorplan
-	$(call stage,3_1_global_place,global_place,2_5_pdn)
+	$(call stage,3_1_global_place,global_place,2_5_pdn,flow/scan_stitch.tcl)
 	$(call stage,3_2_resize,resize,3_1_global_place)
 	$(call stage,3_3_detail_place,detail_place,3_2_resize)
 
+# CLOCK TREE
+cts: place
+	$(call stage,4_1_cts,cts,3_3_detail_place)
+	$(call stage,4_2_cts_repair,cts_repair,4_1_cts)
+
+# ROUTING
+route: cts
+	$(call stage,5_1_global_route,global_route,4_2_cts_repair)
+	$(call stage,5_2_detail_route,detail_route,5_1_global_route)
+
+final: route
+	$(call stage,5_3_fill,fill,5_2_detail_route)
+	$(call stage,6_final,final,5_3_fill)
+
 # CHECKS
 ci-flow: floorplan
-	$(call stage,3_1_global_place,global_place,2_5_pdn)
+	$(call stage,3_1_global_place,global_place,2_5_pdn,flow/scan_stitch.tcl)
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb LEGALIZED=0
 
 PLACED ?= $(RDCH_BUILD)/results/3_3_detail_place.odb
@@ -79,7 +93,7 @@ vectors:
 # What CI runs: the function checks, the loop latency, the flow through global placement,
 # the early sign-off run on that database and the floorplan and scan check (inside ci-flow)
 ci:
-	signoff run signoff/rdch.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/rdch.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory latency
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb

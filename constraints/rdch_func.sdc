@@ -33,7 +33,14 @@ set_output_delay {*}$pclk_outside -max 1800 [get_ports {apb_prdata[*] apb_pready
 set_output_delay {*}$pclk_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan, south edge
-set_input_delay {*}$clk_outside -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$clk_outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+# Each chain's ports are timed against its own clock with the sample and decision budgets
+set_input_delay {*}$clk_outside -max 400 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -max 400 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 500 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$pclk_outside -max 400 $pclk_scan_inputs
+set_input_delay {*}$pclk_outside -min 0 $pclk_scan_inputs
+set_output_delay {*}$pclk_outside -max 500 $pclk_scan_outputs
+set_output_delay {*}$pclk_outside -min 0 $pclk_scan_outputs

@@ -22,7 +22,15 @@ set_input_delay {*}$pclk_outside -max 4000 [get_ports {apb_psel apb_penable apb_
 set_input_delay {*}$pclk_outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$pclk_outside -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay {*}$clk_outside -max 4000 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$clk_outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+
+# Each chain's ports are timed against its own clock
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -max 4000 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 4000 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$pclk_outside -max 4000 $pclk_scan_inputs
+set_input_delay {*}$pclk_outside -min 0 $pclk_scan_inputs
+set_output_delay {*}$pclk_outside -max 4000 $pclk_scan_outputs
+set_output_delay {*}$pclk_outside -min 0 $pclk_scan_outputs

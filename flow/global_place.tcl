@@ -25,6 +25,10 @@ set lower_bound [gpl::get_global_placement_uniform_density]
 set density [expr {$lower_bound + (1.0 - $lower_bound) * $::env(RDCH_DENSITY_MARGIN)}]
 puts [format "Placement density %.3f over a lower bound of %.3f" $density $lower_bound]
 global_placement -density $density -timing_driven
+
+# SCAN CHAINS
+# Stitched by location now that the flops are spread, ahead of repair
+source flow/scan_stitch.tcl
 check_supplies
 
 report_stage_timing 3_1_global_place

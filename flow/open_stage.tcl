@@ -1,7 +1,12 @@
 # LIBRARIES AND DATABASE
+# Setup is repaired at the slow corner and hold at both
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
 foreach liberty $::env(RDCH_LIBS) {
-  read_liberty $liberty
+  read_liberty -corner slow $liberty
+}
+foreach liberty $::env(RDCH_FAST_LIBS) {
+  read_liberty -corner fast $liberty
 }
 read_db $::env(RDCH_BUILD)/results/$input_stage.odb
 
@@ -45,14 +50,18 @@ proc check_supplies {} {
 }
 
 # Timing at the slow corner with the derates and uncertainties of the SDC
-proc report_stage_timing {stage} {
-  estimate_parasitics -placement
+proc report_stage_timing {stage {parasitics placement}} {
+  if {$parasitics ne "annotated"} {
+    estimate_parasitics -$parasitics
+  }
   set report_file $::env(RDCH_BUILD)/reports/$stage.rpt
   report_tns > $report_file
   report_wns >> $report_file
   report_worst_slack -max >> $report_file
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -format end >> $report_file
-  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_file
+  report_worst_slack -min >> $report_file
+  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -format end >> $report_file
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_file
+  report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_file
   utl::teeStringBegin
   report_design_area
   set area_line [utl::teeStringEnd]

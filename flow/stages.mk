@@ -1,9 +1,12 @@
 # LIBRARIES
-# The slow corner, LVT first with SLVT beside it, and the SRAM views, which exist at the typical corner only
+# The slow and fast corners, LVT first with SLVT beside it, and the SRAM views, which exist at the typical corner only
+# and stand in at both
 RDCH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-export RDCH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(RDCH_LIB_DIR)/asap7sc7p5t_$(group))) \
+rdch_corner_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(RDCH_LIB_DIR)/asap7sc7p5t_$(group))) \
   $(RDCH_LIB_DIR)/fakeram7_256x32.lib $(RDCH_LIB_DIR)/fakeram7_128x64.lib
+export RDCH_LIBS = $(call rdch_corner_libs,SS)
+export RDCH_FAST_LIBS = $(call rdch_corner_libs,FF)
 export RDCH_SDC = flow/rdch_flow.sdc
 
 # Synthesis bars the scan flops and clock gates, which the floorplan and the RTL bring in, and DFFHQx4, which has no
@@ -22,6 +25,12 @@ export RDCH_PIN_CHANNEL = 5
 
 # PLACEMENT
 export RDCH_DENSITY_MARGIN = 0.2
+
+# CLOCK TREE AND REPAIR
+# Hold inside a block reads a few ps worse in the top's flat timing than alone, so the block keeps 10 ps. Setup read
+# 58 ps worse at global route than after the tree, so the tree's repair keeps 15 ps in hand.
+export RDCH_HOLD_MARGIN = 10
+export RDCH_SETUP_MARGIN = 15
 
 # ROUTING
 export RDCH_MIN_ROUTING_LAYER = M2

@@ -1,0 +1,32 @@
+set ::clock_tree_built 1
+set input_stage 4_2_cts_repair
+source flow/open_stage.tcl
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# A route that leaves overflow stops the stage
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(RDCH_BUILD)/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# REPAIR ON ROUTED WIRES
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RDCH_BUILD)/reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(RDCH_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RDCH_BUILD)/reports/5_1_congestion_timing.rpt
+
+# ANTENNAS
+# The kit has no diode cell, so long nets are broken by jumpers to a higher layer
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_supplies
+
+report_stage_timing 5_1_global_route global_routing
+write_db $::env(RDCH_BUILD)/results/5_1_global_route.odb

@@ -97,3 +97,5 @@ ci:
 	$(MAKE) --no-print-directory latency
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb
+
+include flow/reset.mk

@@ -53,7 +53,7 @@ First review
      - With adaptation off the coefficient gate passes no edge during reset, so coefficients keep old values or stay unknown after power-up.
      - serious
      - Every clock-gate enable includes its domain's synchronized reset.
-     - ``reset_clk``; the four-state reset simulation is not run yet
+     - ``reset_clk``; the four-state reset simulation (``make reset-sim``)
    * - 8
      - After an even number of transfers a pclk reset leaves request equal to acknowledge, so clk keeps stale settings, and a short rst_n pulse can fall between pclk edges.
      - serious

@@ -273,7 +273,44 @@ The checks of the limit phases failed in the same way on these copies:
 * ``config`` with ``pred1`` at +10: no cost above 255.
 * ``config`` replayed at a scale 32 above the one in use: no pass start fits.
 
-Not covered here: gate-level simulation (run by the sign-off tool), scan shift, ``EQ_TAPS`` other than 8, a negative frequency error at the bound over the longest gate, and a pclk period that is not four clk periods.
+Not covered here: gate-level simulation of the bench (run by the sign-off tool), scan shift (see the implementation notes), ``EQ_TAPS`` other than 8, a negative frequency error at the bound over the longest gate, and a pclk period that is not four clk periods.
+
+Four-state reset simulation
+---------------------------
+
+``make reset-sim`` runs the block in Icarus from a state that is unknown everywhere, SRAM contents included, and checks that no control output is unknown once the resets end.
+``scripts/reset_sim`` runs the RTL (about 5 s) and then the synthesized netlist with the kit's cell models (about 105 s), and prints ``RESET SIM PASS`` or ``RESET SIM FAIL`` for each.
+The netlist run is the one that holds the reset terms of the clock-gate enables, because an RTL flop takes an unknown gated clock as a real edge and leaves reset with values that the cells would not give.
+The stimulus in ``tests/reset/sector`` comes from the model through ``tests/reset/generate.py`` (``make reset-vectors``).
+It holds ``rst_n`` low for 24 clk cycles and ``presetn`` for 6 pclk cycles with unknown samples, writes the configuration, and runs one sector with a 300-cycle read gate, a 64-cycle acquisition and a 96-cycle search, followed by a STATUS and a COUNTS read.
+The bench's SRAM models corrupt whatever an unknown enable, write enable or address could have written.
+
+From the edge at which ``rst_n`` rises to 32 cycles after the last valid bit, every clk edge checks that ``dec_valid``, ``dec_sync_found``, ``dec_sector_start`` and the four front-end codes are known, as are ``apb_pready`` and ``apb_pslverr`` once ``presetn`` has risen.
+``dec_bit`` and ``dec_rel`` must be known while ``dec_valid`` is high and 0 while it is low, and ``apb_prdata`` must be known when a read completes.
+Every output is also compared with the model, and the run must give all 158 valid bits and one ``dec_sector_start``.
+Both levels pass, and with ``reset_clk`` this covers review case 7.
+
+We removed the reset term from one clock-gate enable at a time, in copies of the RTL and of the netlist (where the reset input of the gate that forms the enable was tied inactive):
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable without its reset
+     - RTL
+     - netlist
+   * - APB live registers, configuration shadows, capture address
+     - fail
+     - fail
+   * - equalizer taps and timing loops (one shared term in the netlist), gain and offset loops, mark and miss counters
+     - pass
+     - fail
+   * - APB held and access registers, sector counter, sample-buffer slots and read path, sync correlator
+     - pass
+     - pass
+
+The enables in the last row load their registers before use within one sector without replay, so their reset terms are not seen at the ports in this run.
+A missing stimulus file, a truncated ``clk.hex``, a missing netlist, no ``iverilog`` on the path and an Icarus 12 that cannot drive the cells' delayed timing-check nets each ended with ``RESET SIM FAIL``.
+Not covered: replay, a reset of one clock domain alone (``reset_clk`` and ``reset_pclk`` in the testbench), and the netlist after scan stitching and placement.
 
 Coverage
 --------

@@ -3,10 +3,9 @@ set input_stage 5_1_global_route
 source flow/open_stage.tcl
 
 # DETAILED ROUTE
+# The layers come from set_routing_layers in flow/open_stage.tcl
 detailed_route \
   -output_drc $::env(RDCH_BUILD)/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer $::env(RDCH_MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(RDCH_MAX_ROUTING_LAYER) \
   -verbose 1
 
 # ANTENNAS
@@ -16,8 +15,6 @@ while {[check_antennas -report_file $::env(RDCH_BUILD)/reports/5_2_antennas.rpt]
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_route \
     -output_drc $::env(RDCH_BUILD)/reports/5_2_route_drc.rpt \
-    -bottom_routing_layer $::env(RDCH_MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(RDCH_MAX_ROUTING_LAYER) \
     -verbose 1
   incr antenna_round
 }

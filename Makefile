@@ -21,7 +21,7 @@ define stage
 	  -- $(OPENROAD) flow/$(2).tcl
 endef
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan early orfs-synth
+.PHONY: synth floorplan place cts route final scan-shift ci-flow check-floorplan early orfs-synth
 
 # SYNTHESIS
 synth:
@@ -65,6 +65,10 @@ route: cts
 final: route
 	$(call stage,5_3_fill,fill,5_2_detail_route)
 	$(call stage,6_final,final,5_3_fill)
+
+# SCAN SHIFT
+scan-shift:
+	scripts/scan_shift $(RDCH_BUILD)/results/6_final.v $(RDCH_BUILD)/reports/scan_chains.txt
 
 # CHECKS
 ci-flow: floorplan

@@ -189,13 +189,16 @@ The budget is 3% per rail, with 3 mW for each 256x32 and 4 mW for each 128x64.
 Clocking
 --------
 
-The clocks enter at the north centre.
-The plan for the tree, which is not built yet, is as follows.
+The clocks enter at the north centre, and ``flow/cts.tcl`` builds both trees in one call of the tree builder.
 
-- ``clk`` is built from its pin at the north centre on M5 and M6 wire RC (set_wire_rc -clock -layer M5), because the platform's default of 51 ohm/um for clock wires is more than twice M5's.
-- The SRAM clock pins hang on the register tree. They are taken off the net before the tree is built and joined to the leaf buffers nearest to them afterwards, so that the tree builder does not give them a macro tree of their own.
-- The 172 clock gates of the RTL are ``ICGx2`` cells instantiated through ``rdch_clock_gate``, and synthesis keeps them all.
-- ``pclk`` gets its own tree in the same way.
+- The wires of the tree are estimated on M5 (set_wire_rc -clock -layer M5), because the platform's default of 51 ohm/um for clock wires is more than twice M5's, and the tree is routed on M4 to M7.
+- The buffers are ``BUFx12`` at the root and ``BUFx8`` or ``BUFx12`` below it, all LVT.
+- The seven SRAM clock pins hang on the register tree. Before the tree is built, each is taken off the clock net, and the scan flop nearest to it on that net is recorded. Afterwards the pin joins that flop's leaf net, so the macros share the leaf buffers of the registers around their pin faces instead of getting a macro tree of their own that would run ahead of the registers.
+- The 172 clock gates of the RTL are ``ICGx2`` cells instantiated through ``rdch_clock_gate``. The builder gives each gate's branch a tree of its own and balances it against the free registers only coarsely. On the first tree the gated branches arrived from 301 to 408 ps at the slow corner and the free registers from 369 to 438 ps, so the gain and offset loops' output registers sat 66 ps ahead of the mean and the sector counter 72 ps.
+- The stage therefore measures each gate's branch (the mean slow-corner latency of the registers below it) against the mean of the free registers of its clock, and puts one ``BUFx2`` ahead of the gate for every 20 ps that the branch is early. Three passes, with legalization and new estimates between them, left 98 delay buffers and every branch within 20 ps of the mean.
+- The SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the registers' mean arrival, and setup and hold are repaired on the propagated tree in ``flow/cts_repair.tcl``.
+
+The latencies that the tree gives at each corner, and the skew, are reported by ``scripts/clock_report`` on the routed design.
 
 Constraints
 -----------
@@ -284,7 +287,7 @@ Flow
 
 Each stage reads the database of the stage before it and writes its own to ``build/flow/results/``, with its log in ``build/flow/logs/`` and its reports in ``build/flow/reports/``.
 ``scripts/run_stage`` hashes the contents of everything a stage reads (its script, ``flow/open_stage.tcl``, the SDC, the input database, and the settings it takes from ``flow/stages.mk``) and skips the stage when the hash equals the one stored beside its output.
-``flow/open_stage.tcl`` reads the slow-corner Liberty files (LVT and SLVT) and the SRAM views, the database and the flow SDC, and sets the parasitics, the routing layers and the cells barred from use.
+``flow/open_stage.tcl`` reads the Liberty files of the slow and fast corners (LVT and SLVT, with the SRAMs' typical views at both), the database and the flow SDC, and sets the parasitics, the routing layers and the cells barred from use. Setup is repaired at the slow corner and hold at both.
 
 .. list-table::
    :header-rows: 1
@@ -311,14 +314,37 @@ Each stage reads the database of the stage before it and writes its own to ``bui
      - ``flow/pdn.tcl``
      - power grid, M7 reservation, supply checks
    * - ``3_1_global_place``
-     - ``flow/global_place.tcl``
-     - constraint check, tie cells, port buffers, timing-driven global placement
+     - ``flow/global_place.tcl``, ``flow/scan_stitch.tcl``
+     - constraint check, tie cells, port buffers, timing-driven global placement, scan chains
    * - ``3_2_resize``
      - ``flow/resize.tcl``
      - ``repair_design`` for slew, capacitance and fanout
    * - ``3_3_detail_place``
      - ``flow/detail_place.tcl``
      - legalization, mirroring, placement and grid checks, timing report
+   * - ``4_1_cts``
+     - ``flow/cts.tcl``
+     - clock trees, SRAM clock pins on the register tree, delay buffers ahead of early clock gates, SDC read again on the tree
+   * - ``4_2_cts_repair``
+     - ``flow/cts_repair.tcl``
+     - setup repair at the slow corner with a 15 ps margin, hold repair at both corners with a 10 ps margin, legalization
+   * - ``5_1_global_route``
+     - ``flow/global_route.tcl``
+     - pin access, global route (overflow stops it), electrical and timing repair on routed estimates with incremental rerouting, antenna repair
+   * - ``5_2_detail_route``
+     - ``flow/detail_route.tcl``
+     - detailed route on M2 to M7 (M1 inside the cells), antenna check and repair rounds
+   * - ``5_3_fill``
+     - ``flow/fill.tcl``
+     - decaps and fillers of each threshold's implant
+   * - ``6_final``
+     - ``flow/final.tcl``
+     - extraction with the kit's rules, timing at both corners on the extracted parasitics, final database, DEF and netlist
+
+The setup margin at the tree comes from the first trial: the design met setup after the tree's repair (-0.09 ps) and read 58 ps short at global route, where the repair then took 25 minutes.
+The hold margin leaves room for the top's flat timing, which reads hold inside a block a few ps worse than the block alone.
+The flow SDC leaves ``scan_en`` free, so that hold is repaired on the shift paths too, and takes its setup out (``set_false_path -setup -from scan_en``), because the functional mode holds it still and the shift mode times it at 100 MHz.
+Timed at 1 GHz from a 400 ps input delay, its 6,400 loads put every register in reach of a -182 ps path on the first trial.
 
 Synthesis bars the platform's weakest drives (``*x1p*`` and ``*xp*``), the scan flops and clock gates, and ``DFFHQx4``, which has no scan twin.
 The list goes on make's command line, because the platform's configuration overwrites ``DONT_USE_CELLS``.
@@ -340,9 +366,58 @@ Scan
 ^^^^
 
 Synthesis maps every flop to ``DFFHQN``.
-The floorplan stage replaces each by the ``SDFH`` cell of the same drive and Vt in the database, keeping the instance name, connects SE to ``scan_en`` and loops SI back to the flop's own QN.
-The loop keeps a shift path at every flop, so hold repair sees the shift paths before the chains exist.
-The sixteen chains are to be stitched by location after global placement, ahead of timing repair, by replacing each SI loop with the previous flop's QN.
+The floorplan stage replaces each by the ``SDFH`` cell of the same drive and Vt, keeping the instance name, connects SE to ``scan_en`` and loops SI back to the flop's own QN.
+Right after global placement, ``flow/scan_stitch.tcl`` stitches sixteen chains from ``scan_in[i]`` to ``scan_out[i]`` and writes ``build/flow/reports/scan_chains.txt`` with one line per flop (chain, position, instance, clock).
+
+A flop belongs to the clock port that its CLK net reaches through buffers and clock gates, and no chain holds flops of both clocks.
+We split the chains so that the longest one is as short as it can be.
+Two ``pclk`` chains would have narrowed the spread between the domains, but they would hold 472 flops each, and shift time follows the longest chain.
+The ``pclk`` chains take the highest indices.
+The SDC times the ports of chains 13 to 15 against ``pclk`` and the others against ``clk``, with 400 ps in and 500 ps out in ``func`` and 4 ns in ``shift``.
+The stage stops when a scan port is timed on another clock than its chain, so a new split must be carried into the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - flops
+     - chains
+     - lengths
+   * - ``clk``
+     - 5,429
+     - 0 to 12
+     - 8 of 418, 5 of 417
+   * - ``pclk``
+     - 944
+     - 13 to 15
+     - 314, 315, 315
+
+Within a domain the flops are sorted along a Hilbert curve over the die and cut into runs of equal length, so that each chain covers a compact patch.
+Each run is entered from the end nearer its ``scan_in`` pin.
+Its first and last flops are the first and last ungated flops along the run, because the port skew check holds port registers to the mean clock arrival.
+Some chains (the output buffer rows and the register file shadows) have no ungated flop at one end, and the stage says so in an info line.
+No chain ends on the first stage of a synchronizer or the second stage of a reset synchronizer, whose QN would then drive ``scan_out`` as well as the next stage.
+The links between flops add up to about 11.9 mm.
+
+The RTL ties ``scan_out`` low, so the tie step leaves a tie cell on each port buffer.
+The script removes it and drives the port buffer from the last QN through a BUFx2 beside the last flop.
+Without that buffer the port wire loads a functional output, which took a trial placement from -23.5 ps to -70.1 ps of setup slack (138 of the 152 failing paths started at the last flop of one chain).
+Each ``scan_in`` drives the first SI through a BUFx2 at its pin.
+The scan pins were placed before any chain existed, so the ``scan_in`` pins sit together at x of about 25 to 28 um and the ``scan_out`` pins at about 92 to 95 um, and a port wire can run about 150 um.
+
+``scripts/check_floorplan`` walks each chain from ``scan_in[i]`` through SI and QN to ``scan_out[i]``.
+Buffers may sit on a link, and an odd number of inverters fails it.
+It also checks that every chain holds flops of one clock, that the chains of a domain differ by one flop at most, that no chain ends on an early synchronizer stage, that every scan flop is on a chain, and that the chain report matches the database.
+
+``make scan-shift`` runs ``scripts/scan_shift`` on ``build/flow/results/6_final.v``, which shifts a pattern through every chain in Icarus with ``scan_en`` high and both clocks running.
+It uses the kit's combinational models, its own models of the scan flop and clock gate (the kit's change their output at the clock edge itself), and port-only SRAM models.
+Each chain gets 64 random bits followed by zeros.
+Its ``scan_out`` must stay unknown for exactly the chain's length and then return the driven bits, inverted when the length is odd.
+The script prints one line per chain and a final verdict, and it fails on any compiler message, missing file or time-out.
+It takes about 30 s.
+It does not cover capture, ``scan_en`` transitions or the order of flops inside a chain, which the chain report check covers.
+
+Both sign-off modes hold ``scan_en`` by case analysis, so its own paths to the SE pins and clock-gate test enables are timed in neither mode. The tester must settle it well ahead of the first shift or capture edge.
 
 Make targets
 ------------

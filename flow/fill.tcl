@@ -3,12 +3,11 @@ set input_stage 5_2_detail_route
 source flow/open_stage.tcl
 
 # FILL
-# Each threshold's rows take fillers of their own implant, decaps first where a gap allows
+# Fillers of each threshold's implant. Decap cells are left out here, because their metal, added after routing, can
+# break spacing to the wires.
 set fill_masters {}
 foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
-  }
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill_masters
 check_placement -verbose

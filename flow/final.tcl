@@ -6,7 +6,15 @@ source flow/open_stage.tcl
 # Written ahead of extraction, which drops the router's patches
 write_db $::env(RDCH_BUILD)/results/6_final.odb
 write_def $::env(RDCH_BUILD)/results/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $::env(RDCH_BUILD)/results/6_final.v
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $::env(RDCH_BUILD)/results/6_final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read the same parasitics

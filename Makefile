@@ -102,4 +102,5 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb
 
+include flow/views.mk
 include flow/reset.mk

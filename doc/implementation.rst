@@ -394,7 +394,7 @@ The stage stops when a scan port is timed on another clock than its chain, so a 
 
 Within a domain the flops are sorted along a Hilbert curve over the die and cut into runs of equal length, so that each chain covers a compact patch.
 Each run is entered from the end nearer its ``scan_in`` pin.
-Its first and last flops are the first and last ungated flops along the run, because the port skew check holds port registers to the mean clock arrival.
+Its first and last flops are the ungated flops nearest the run's ends, because the port skew check holds port registers to the mean clock arrival.
 Some chains (the output buffer rows and the register file shadows) have no ungated flop at one end, and the stage says so in an info line.
 No chain ends on the first stage of a synchronizer or the second stage of a reset synchronizer, whose QN would then drive ``scan_out`` as well as the next stage.
 The links between flops add up to about 11.9 mm.

@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RESERVED M7 TRACKS
 # The SoC routes across the block on one M7 track in three, counted from the die edge. The M7 straps below take the
-# two free tracks between them, VDD on the first and VSS on the second.
+# two free tracks between them, VSS on the first and VDD on the second. pdngen's offset places a strap's centre, which
+# must sit on its track, so that the strap keeps the layer's spacing to a wire on the reserved track beside it.
 set m7 [$tech findLayer M7]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set m7_half_width [expr {[$m7 getWidth] / 2}]
@@ -22,7 +23,7 @@ set first_free [lsearch -integer -sorted -bisect $m7_tracks [expr {[$core xMin] 
 while {$first_free < 0 || $first_free % 3 != 1 || [lindex $m7_tracks $first_free] - $m7_half_width < [$core xMin]} {
   incr first_free
 }
-set m7_offset [expr {double([lindex $m7_tracks $first_free] - $m7_half_width - [$core xMin]) / $units}]
+set m7_offset [expr {double([lindex $m7_tracks $first_free] - [$core xMin]) / $units}]
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9

@@ -109,6 +109,25 @@ proc scan_pin_centre {block name} {
 # and the crossing check rejects such a synchronizer.
 set early_stage {(^|\.)(first|second)_stage(\$|$)}
 
+# The position of the flop of lowest rank nearest the flop at reference
+proc scan_nearest {flops ranks reference} {
+  set lowest [tcl::mathfunc::min {*}$ranks]
+  lassign [lrange [lindex $flops $reference] 2 3] reference_x reference_y
+  set chosen ""
+  set nearest 0
+  set position 0
+  foreach flop $flops rank $ranks {
+    lassign [lrange $flop 2 3] x y
+    set distance [expr {abs($x - $reference_x) + abs($y - $reference_y)}]
+    if {$rank == $lowest && ($chosen eq "" || $distance < $nearest)} {
+      set chosen $position
+      set nearest $distance
+    }
+    incr position
+  }
+  return $chosen
+}
+
 set chains {}
 foreach domain {clk pclk} {
   set keyed {}
@@ -137,21 +156,19 @@ foreach domain {clk pclk} {
       set flops [lreverse $flops]
     }
 
-    set first 0
-    while {$first < [llength $flops] - 1 && [lindex $flops $first 4]} {
-      incr first
-    }
+    # The ends are the flops of best rank nearest the run's own ends, ungated before gated. An early synchronizer
+    # stage never ends a chain.
+    set first [scan_nearest $flops [lmap flop $flops {lindex $flop 4}] 0]
     set flops [concat [list [lindex $flops $first]] [lreplace $flops $first $first]]
-    set last [expr {[llength $flops] - 1}]
-    while {$last > 1 && ([lindex $flops $last 4] || [regexp $early_stage [[lindex $flops $last 1] getName]])} {
-      incr last -1
+    set ranks [lmap flop $flops {expr {[regexp $early_stage [[lindex $flop 1] getName]] ? 2 : [lindex $flop 4]}}]
+    lset ranks 0 3
+    if {[tcl::mathfunc::min {*}$ranks] == 2} {
+      utl::error FLW 159 "Scan chain $index holds only synchronizer stages that another stage follows"
     }
+    set last [scan_nearest $flops $ranks end]
     set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
-    if {[regexp $early_stage [[lindex $flops end 1] getName]]} {
-      utl::error FLW 159 "scan chain $index can only end on the synchronizer stage [[lindex $flops end 1] getName]"
-    }
     if {[lindex $flops 0 4] || [lindex $flops end 4]} {
-      utl::info FLW 160 "Scan chain $index has no flop on the ungated clock for its ends, so it starts or ends behind a clock gate"
+      utl::info FLW 160 "Scan chain $index has no ungated flop for one of its ends, which then sits behind a clock gate"
     }
     dict set chains $index [list $domain [lmap flop $flops {lrange $flop 1 3}]]
   }
@@ -162,6 +179,7 @@ foreach domain {clk pclk} {
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 set wire_length 0
+set longest_link 0
 dict for {index chain} $chains {
   lassign $chain domain flops
   set port_net [[$block findBTerm scan_in\[$index\]] getNet]
@@ -184,7 +202,9 @@ dict for {index chain} $chains {
     $scan_input disconnect
     $scan_input connect $link
     if {[llength $previous]} {
-      set wire_length [expr {$wire_length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      set distance [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      set wire_length [expr {$wire_length + $distance}]
+      set longest_link [expr {max($longest_link, $distance)}]
     }
     set output [$inst findITerm QN]
     set link [$output getNet]
@@ -286,5 +306,5 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $chains] {
     [[lindex $flops 0 0] getName] [[lindex $flops end 0] getName]]
 }
 close $report
-puts [format "Scan chains: %d on clk, %d on pclk, %.0f um between neighbouring flops" $clk_chains $pclk_chains \
-  [expr {double($wire_length) / $units}]]
+puts [format "Scan chains: %d on clk, %d on pclk, %.0f um from flop to flop, %.1f um at most" $clk_chains $pclk_chains \
+  [expr {double($wire_length) / $units}] [expr {double($longest_link) / $units}]]

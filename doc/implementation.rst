@@ -419,6 +419,51 @@ It does not cover capture, ``scan_en`` transitions or the order of flops inside 
 
 Both sign-off modes hold ``scan_en`` by case analysis, so its own paths to the SE pins and clock-gate test enables are timed in neither mode. The tester must settle it well ahead of the first shift or capture edge.
 
+Views
+-----
+
+``make gds`` and ``make views`` write the hand-off views from the final database, ``build/flow/results/6_final.odb`` and its DEF.
+Both run ``make final`` first, and each session goes through ``scripts/run_stage``, so it is skipped when nothing that it reads has changed.
+The logs are ``build/flow/logs/6_gds.log`` and ``build/flow/logs/views_*.log``.
+Every session checks what it wrote and stops the target on a fault. A faulty view is renamed to ``*.bad``, and a faulty GDS is not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - written by
+     - checked for
+   * - ``build/flow/results/6_final.gds``
+     - ``scripts/gds``: KLayout reads the DEF with the platform's layer map and the technology, cell and SRAM LEFs, and merges the kit's LVT and SLVT cell layouts
+     - a layout for every cell but the two SRAMs, as many cells as the DEF's components, and each via placed as often as the DEF's wiring names it
+   * - ``build/views/rdch.lef``
+     - ``flow/abstract.tcl``: ``write_abstract_lef -bloat_occupied_layers``, then M7 and M9 rewritten
+     - every port as a pin with its direction, VDD and VSS equal to the grid's M9 pins, M1 to M6 and M8 obstructed over the die, M7 free exactly at the reserved tracks, no M9 obstruction, no M7 or M9 metal of the block where the abstract says the layer is free, and a clean read by OpenROAD as a macro
+   * - ``build/views/rdch.v``
+     - ``flow/abstract.tcl``: ``write_verilog`` without taps and fill and without supply ports
+     - the block's ports, the database's cell and scan flop counts, and a load on every ``scan_in``
+   * - ``build/views/rdch_slow.spef``, ``rdch_fast.spef``
+     - ``flow/parasitics.tcl``: OpenRCX with the platform's rules
+     - one net for each routed signal net, none without capacitance
+   * - ``build/views/rdch_ss.lib``, ``rdch_ff.lib``
+     - ``flow/timing_model.tcl``: ``write_timing_model``, one session for each corner with only that corner's Liberty loaded
+     - every port as a pin, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, each output of the fast model faster than in the slow one, and a clean read by OpenSTA
+   * - ``build/views/rdch_func.sdc``, ``rdch_shift.sdc``
+     - ``flow/mode_sdc.tcl``: ``write_sdc`` after reading the committed mode SDC, with both corners loaded as in the flow
+     - the mode's clock periods and ``scan_en`` value, a minimum and a maximum delay on every port but the clocks, and every kind of constraint that the committed files set
+
+Notes on the views:
+
+- The kit ships a layout for neither ``fakeram7_256x32`` nor ``fakeram7_128x64`` (the platform's GDS folder holds only the cell libraries), so both stay empty cells in the GDS. Sign-off takes them as black boxes drawn as their LEF pins.
+- The DEF's vias are counted against the GDS because KLayout drops a via that it cannot resolve with a warning only. The LEFs are given by absolute path, since the platform's technology file counts its LEF paths from the DEF's folder.
+- In the abstract, every third M7 track from the first (934 of 2,801) is left free together with the layer's spacing on each side, a slot of 0.096 um. The obstruction strips between the slots are 0.096 um wide and cover the two tracks that the block uses. M8 is obstructed over the die, and M9 holds only the supply pins, which are the block's only M9 metal, so that the SoC's grid can land on them.
+- The abstract's check first found the grid's M7 straps 16 nm from the wire of the reserved track beside them, where the rules want 32 nm, because pdngen's offset places a strap's centre and the power stage had subtracted half a width. The straps now sit on their tracks.
+- The check of M7 reads the grid, the routed segments and vias, and the pins. The router's patches lie along their wires and are not read, because the wire decoder gives their corners only through arguments that Tcl cannot pass.
+- The netlist has no supply ports. The timing models give VDD and VSS as pg_pins and the LEF and GDS carry them, and no hand-off flow links the netlist by its supplies.
+- The platform's extraction rules hold one process corner, so both SPEF files carry the same parasitics and the corners differ only in their Liberty.
+- The timing models are written from ``constraints/rdch_func.sdc`` with ``scan_en`` left free, so that they also carry the arcs of ``scan_en`` and of the shift paths. The session sets ``::rdch_ideal_drive``, which makes ``constraints/rdch_common.sdc`` leave out ``set_driving_cell``, because ``write_timing_model`` would add the driver's delay to every arc. The models' clock source latency is 0.
+- The mode SDC files come from ``write_sdc``. ``at_mean_arrival`` is resolved there to a named reference register, so the files need neither the sign-off installation nor ``constraints/rdch_common.sdc``, and the registers they name are leaf cells of ``rdch.v``.
+
 Make targets
 ------------
 

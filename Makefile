@@ -21,7 +21,7 @@ define stage
 	  -- $(OPENROAD) flow/$(2).tcl
 endef
 
-.PHONY: synth floorplan place cts route final scan-shift ci-flow check-floorplan early orfs-synth
+.PHONY: synth floorplan place cts route final signoff scan-shift ci-flow check-floorplan early orfs-synth
 
 # SYNTHESIS
 synth:
@@ -66,6 +66,17 @@ final: route
 	$(call stage,5_3_fill,fill,5_2_detail_route)
 	$(call stage,6_final,final,5_3_fill)
 
+# SIGN-OFF
+# Every stage to GDS, the views, the sign-off command and the project's own reports. Each step runs even when one
+# before it failed, and the target fails at the end if any did.
+signoff: final
+	@failed=""; \
+	for step in gds views; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	signoff run signoff/rdch.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	for step in reports scan-shift reset-sim; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 # SCAN SHIFT
 scan-shift:
 	scripts/scan_shift $(RDCH_BUILD)/results/6_final.v $(RDCH_BUILD)/reports/scan_chains.txt
@@ -103,4 +114,5 @@ ci:
 	$(MAKE) --no-print-directory early PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb
 
 include flow/views.mk
+include flow/reports.mk
 include flow/reset.mk

@@ -464,6 +464,87 @@ Notes on the views:
 - The timing models are written from ``constraints/rdch_func.sdc`` with ``scan_en`` left free, so that they also carry the arcs of ``scan_en`` and of the shift paths. The session sets ``::rdch_ideal_drive``, which makes ``constraints/rdch_common.sdc`` leave out ``set_driving_cell``, because ``write_timing_model`` would add the driver's delay to every arc. The models' clock source latency is 0.
 - The mode SDC files come from ``write_sdc``. ``at_mean_arrival`` is resolved there to a named reference register, so the files need neither the sign-off installation nor ``constraints/rdch_common.sdc``, and the registers they name are leaf cells of ``rdch.v``.
 
+Reports
+-------
+
+Four scripts of our own measure the targets that ``signoff`` does not.
+Each prints a table and a closing PASS or FAIL line, writes both to ``build/reports/``, and exits non-zero on a miss, a missing input, a line it cannot read or a tool error.
+By default they read the routed database ``build/flow/results/6_final.odb`` and its netlist ``6_final.v``.
+On a routed database they extract parasitics themselves with OpenRCX (``rcx_patterns.rules`` of the platform), and on a placed one they use placement estimates.
+Timing is in mode ``func`` at SS with the slow Liberty files of ``RDCH_LIBS``, and the clocks are propagated once a tree exists (``clock_tree_built`` is set before the SDC is read).
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - report
+     - passes when
+   * - ``stage-slack``
+     - ``scripts/stage_slack``
+     - ``stage_slack.txt``
+     - every stage on the timing loop and through the equalizer ends with a worst setup slack between 0 and 80 ps at SS
+   * - ``clock-report``
+     - ``scripts/clock_report``
+     - ``clock_report.txt``
+     - both clocks are measured at SS and FF (no bound is checked)
+   * - ``cell-report``
+     - ``scripts/cell_report``
+     - ``cell_report.txt``
+     - SLVT cells are at most 32% of the logic cells
+   * - ``latency-netlist``
+     - ``scripts/loop_latency.py --netlist``
+     - ``loop_latency.txt``
+     - the loop count in the netlist equals ``LOOP_EDGES_*`` at every window offset, and is at most 15
+
+``make reports`` runs all four, goes on past a failing one and fails at the end if any failed.
+``REPORT_DB``, ``REPORT_NETLIST`` and ``REPORT_DIR`` point them at another database, netlist or folder.
+
+Stage slack
+^^^^^^^^^^^
+
+A stage is named by the register bank that it ends at, and the script finds each bank by a pattern on the instance names that synthesis keeps from the RTL.
+Its slack is that of the worst register-to-register path into any D pin of the bank, so a reset or configuration path counts when it is the worst one, and the report names the bank where that path starts.
+The banks held to 0 to 80 ps are the following, for both readers where each reader has its own:
+
+- the interpolator products and output ``z``
+- every equalizer chain register (taps 1 to ``EQ_TAPS`` - 1, with ``EQ_TAPS`` read from ``rtl/rdch.sv``) and the partial sum
+- the error history, both prediction terms and the branch metrics
+- the path metrics, their pairwise comparisons and the early decision
+- the TED target products and partial error, the proportional and increment terms, the integrator and the phase register
+
+The window (with the input register), the regressor lines, the TED's delayed copies (``p_delay1``, ``g0_product_prev``, ``g0_product_old``, ``g1_product_prev``, ``early_prev``) and the LMS update (``y_sum``, the error candidates and sign, the coefficient stores) are listed with their slack and not judged.
+The delayed copies only align the TED's inputs with the early decisions, so they are storage like the window.
+The LMS update is neither on the loop's data path nor on the equalizer's, and the ACS word and relative metrics, which only feed the backward pass, are not listed.
+A pattern that matches no register stops the report, and so does a chain register outside the taps listed.
+
+Clock report
+^^^^^^^^^^^^
+
+The sinks of ``clk`` and ``pclk`` are the register and SRAM clock pins, without the clock gates.
+The latency of a sink is the mean of the early and late arrival of the rising edge with the SDC's derates, and the report gives its least, mean and largest value and the skew between them, for the registers, the SRAMs and both together.
+``report_clock_skew`` adds its setup and hold skew, which include the clock uncertainty, CRPR and the enable checks at the clock gates.
+SS and FF each have an openroad session of their own, because with both corners loaded the latencies mix.
+The specification gives no bound on latency or skew, so the report checks none, and it stops if the specification gains one.
+
+Cell report
+^^^^^^^^^^^
+
+Cells are sorted by their LEF class, in which fill and decap cells are ``CORE SPACER``, taps ``CORE WELLTAP`` and ties ``CORE TIEHIGH`` or ``CORE TIELOW``.
+Utilization is stated two ways:
+
+- standard cells (ties included, fill, decap and taps left out) over the core area minus the macro outlines
+- standard cells and macros over the core area, which is the floorplan's definition and its 53% target
+
+The SLVT share is the count of cells whose master ends in ``_SL`` over all standard cells except fill, decap, taps and ties.
+
+Loop latency on the netlist
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/loop_latency.py --netlist FILE`` reads the flat gate netlist, takes pin directions and register cells from the Liberty files of ``RDCH_LIBS``, and counts the loop as the RTL mode does.
+Clock pins, and SI and SE of the scan flops, are not followed, so the scan chains give the count no shortcut.
+Window position 0 is found under its alias ``sample_q`` as well as under ``window``.
+
 Make targets
 ------------
 

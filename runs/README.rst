@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow or of the sign-off command that decided something.
 Slack is setup at the SS corner with 5% OCV and the specification's uncertainties, as the flow reports it after the stage named.
-Hold, overflow and DRC counts come with the clock tree and routing, which no run has reached yet.
+Hold is the worst of the slow and fast corners. Overflow is that of global route, and DRC counts the router's markers after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,16 @@ Hold, overflow and DRC counts come with the clock tree and routing, which no run
      - not run
      - cells 7,891, macros 2,488, core 177.12 x 110.70 um
      - `place_eq8`_
+   * - ``tree-trial``
+     - 00db2ef, ``EQ_TAPS`` = 8, chains not stitched
+     - global route
+     - -1 (global route)
+     - -15
+     - +8.8 (after the tree's repair)
+     - 0
+     - not run
+     - cells 10,946 (56%)
+     - `tree_trial`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -64,4 +74,5 @@ The checks written by the project, each seen failing once on a bad input, are li
 .. _checks: checks.rst
 .. _eq_taps: eq_taps.rst
 .. _place_eq8: place_eq8.rst
+.. _tree_trial: tree_trial.rst
 .. _mutants: mutants.rst

@@ -580,8 +580,8 @@ Make targets
 Not done yet
 ------------
 
-- Scan chains are not stitched, so SI loops back to QN and ``scan_out`` is tied low.
-- No clock tree, hold repair, routing, fill or drop analysis has been run.
-- Setup repair after placement is limited to ``repair_design``. ``repair_timing`` has not been run.
-- The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair will need them freed by name.
-- Timing from the placement stages rests on placement parasitics and on the typical-only SRAM views, so its slacks are estimates.
+- No detailed route has finished yet, so the routed database, the GDS, the views and the full sign-off run are still to come. The make targets for them are written and were tried on copies of partly routed databases.
+- The stage-slack report finds stages with too little logic for sizing and Vt to absorb their slack (see ``runs/``), which needs an RTL change before the RTL freeze.
+- The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,965 of them after the tree.
+- Decap cells are not placed, because the fill stage runs after routing.
+- Timing before extraction rests on the flow's parasitic estimates and on the typical-only SRAM views, so its slacks are estimates.

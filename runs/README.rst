@@ -58,6 +58,26 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - not run
      - cells 10,946 (56%)
      - `tree_trial`_
+   * - ``route-a``
+     - 00db2ef, flow of 58ac0dd to abbaa1d, from a clean checkout
+     - detailed route, not finished
+     - -0.98 (global route)
+     - -4.2
+     - +10.0
+     - 0
+     - not finished
+     - cells 11,139 (57%)
+     - `full_run`_
+   * - ``signoff-1``
+     - 00db2ef, flow of fb5da16, from a clean checkout
+     - detailed route, not finished
+     - -0.95 (global route)
+     - -2.4
+     - +10.0
+     - 0
+     - not finished
+     - cells 11,139 (57%)
+     - `full_run`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -75,4 +95,5 @@ The checks written by the project, each seen failing once on a bad input, are li
 .. _eq_taps: eq_taps.rst
 .. _place_eq8: place_eq8.rst
 .. _tree_trial: tree_trial.rst
+.. _full_run: full_run.rst
 .. _mutants: mutants.rst

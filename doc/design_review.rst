@@ -28,7 +28,7 @@ First review
      - The centre tap sits at window position offset + 2, so the planned loop count of 14 held only at the newest offset and reached 16 at the oldest.
      - serious
      - The count is taken at the oldest offset. The coefficient table is read from the phase register inside the products stage and the TED is merged with the loop filter, giving 13, 14 and 15.
-     - ``scripts/loop_latency.py`` on the elaborated RTL, against ``LOOP_EDGES_*`` and the model (on the routed netlist not yet); unit test of the front end
+     - ``scripts/loop_latency.py`` on the elaborated RTL, against ``LOOP_EDGES_*`` and the model, and its netlist mode (``make latency-netlist``, not yet run on a routed netlist); unit test of the front end
    * - 3
      - A discarded branch on a competitor's own path (difference 1, merging into a competitor with difference 2) gives the opposite bit at cost 3, but per-state minima seeded only at maximum-likelihood states report 40.
      - serious
@@ -73,12 +73,12 @@ First review
      - Stage balance of 0 to 80 ps cannot come from sizing alone, since a register hop has about 870 ps of slack.
      - serious
      - The stages are the banks on the loop and the equalizer data path. Light steps are merged so each stage carries 600 to 900 ps of LVT logic.
-     - stage-slack report on the routed design (not run yet)
+     - ``scripts/stage_slack`` (``make stage-slack``). On the global-route database of run ``signoff-1``, 16 of 41 stages lie outside 0 to 80 ps, and the error history, path metrics and early decision still carry too little logic; not yet run on a routed design
    * - 12
      - SRAM hold repair and shift-mode hold need about 3,600 buffers against 2,000 planned.
      - moderate
      - 4,000 budgeted, HB delay cells allowed, room at each SRAM pin face.
-     - buffer counts after clock tree and routing (not run yet)
+     - Run ``signoff-1``: 3,965 hold buffers after the tree and 104 more at global route, all ``BUFx2`` because the HB cells are still barred (``runs/full_run.rst``)
    * - 13
      - An outline fixed from 10 taps gives 56.4% utilization at 14 taps.
      - moderate

@@ -27,6 +27,30 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``scripts/check_floorplan``
      - three damaged databases and bad settings
      - every kind of check failed at least once, up to 23 failures in one run
+   * - ``scripts/check_floorplan``, chain checks
+     - copies of the stitched database with SI nets swapped between domains and within one, a chain ending on ``u_rst_clk.first_stage``, a flop looped back on itself, an inverter in one link, a report with two lines swapped, and the unstitched database
+     - ``scan_chains``, ``scan_domains``, ``scan_balance``, ``scan_ends``, ``scan_coverage`` and ``scan_report`` each failed at least once
+   * - ``scripts/scan_shift``
+     - netlists with one SI tied to 0, SI nets swapped between two chains, one flop left off, one link inverted, and a missing netlist or report
+     - the chain concerned fails (for example 28 of 65 bits wrong on chain 5), exit 1
+   * - ``scripts/reset_sim``
+     - an RTL copy with the reset term removed from the configuration shadows' gate, an RTL copy with ``dec_bit`` not gated by valid, a netlist copy with the reset input of the gain and offset gate's enable tied inactive, a missing or truncated stimulus file, no ``iverilog``, and Icarus 12
+     - ``RESET SIM FAIL`` in each (319 unknown outputs in the first)
+   * - ``scripts/stage_slack``
+     - a missing or truncated database, ``RDCH_LIBS`` unset, a renamed register that a pattern names, and the placed design itself
+     - exit non-zero in each, ``STAGE SLACK FAIL`` on the placed design (7 of 41 stages outside)
+   * - ``scripts/clock_report``
+     - a renamed port in the SDC, and a copy of the specification with a skew bound added
+     - exit non-zero in each
+   * - ``scripts/cell_report``
+     - a missing or truncated database, and 20,000 cells swapped to SLVT
+     - ``SLVT is 40.8% ... over 32%``, exit 1
+   * - ``scripts/loop_latency.py --netlist``
+     - an unparsed netlist line, reader 1's phase register cut off, a package copy with 16, an extra loop register, a missing netlist
+     - exit 1 in each
+   * - ``scripts/gds`` and the views' checks
+     - no SLVT GDS, a technology LEF without its vias, the database whose M7 straps were 16 nm from the reserved tracks, a wire on a reserved track, a deleted pin shape, an unrouted database for extraction, an SDC that still sets the driving cell, a fast session loaded with SS Liberty, an unstitched database, a mode SDC without the front-end budgets
+     - each failed, and the M7 fault led to the grid change in ``flow/pdn.tcl``
    * - testbench
      - a flipped expected bit, a short vector file, a missing run folder, an RTL copy with ``dec_rel[5]`` inverted or ``apb_pslverr`` forced high, a short watchdog
      - BENCH FAIL in each
@@ -35,3 +59,5 @@ Each check that the project writes was run once on a bad input, and each stopped
      - a mismatch line and exit 1 in each
 
 The clean clone of commit 762cb16 then ran ``.ci/run`` with an empty home folder in 23 minutes: lock, design, bench and mutants passed, the latency report passed, the floorplan check gave 58 passed and 0 failed after global placement, and the early sign-off run ended in SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
+
+The clean clone of commit be2fd62 ran ``.ci/run`` with an empty home folder in 30 minutes, with a detailed route running beside it: lock, design, bench, mutants and coverage passed, the latency report passed, the floorplan and chain check gave 64 passed and 0 failed after global placement, and the early sign-off run ended in SIGNOFF PARTIAL with its five checks passing.

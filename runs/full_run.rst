@@ -9,6 +9,7 @@ Both runs start from an empty ``build/`` in a fresh clone and run ``make final``
 - Chain ends are the ungated flops nearest each run's ends, in place of the first and last ungated flops along the run.
 
 Neither change moves the figures before routing by more than a few ps, and the two runs read alike up to global route.
+Only the M7 straps differ in the grid, and they do not reach the layers that the router found crowded.
 
 Figures
 -------
@@ -62,6 +63,36 @@ The figures are those of ``signoff-1``. Cell area counts standard cells and macr
 Detailed route
 --------------
 
-Detailed routing ran for more than two hours in both runs, against about 50 minutes that we expected for this size, and neither had finished when this record was written.
-Both ran at once on 15 cores with 20 to 22 GB each.
+Detailed routing took far longer than the 50 minutes that we expected for this size.
+``route-a`` was stopped after 131 minutes, still routing, to free memory and cores for ``signoff-1`` and the CI rehearsal.
+``signoff-1`` read as follows (from the make log; the stage's own log is written only at its end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - minutes
+     - violations at its end
+   * - 0
+     - 39
+     - 10,342
+   * - 1
+     - 53
+     - 1,611 (2,023 with rechecks)
+   * - 2
+     - running at this commit
+     -
+
+Both runs shared the 15 cores at 8 threads each, with 20 to 23 GB each, until ``route-a`` stopped, which slowed both.
+After the first iteration the markers were mostly on M2 and M3::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   EOL                  0    192      0      7      0      8      0      0      0
+   Metal Spacing       27     40      0    223      0     16      0      4      0
+   Recheck             15    212      0    173      0     24      0      0      0
+   Short                0     85      2     38      0      0      0      0      0
+   eolKeepOut           0    855      0     47      0     28      0      0      0
+
+Global route had put 42% of M2's capacity and 29% of M3's in use, against under 5% on M5 to M7, with one adjustment of 0.25 on every layer.
+The router spends its time on M2's end-of-line rules, so the next run should reserve more of M2 and M3 at global route (as the closing notes found for crowded lower layers), move wires up to the lightly used M4 to M6, and judge the change at global route before starting another detailed route.
 What remains open from these runs is in ``signoff/pending``.

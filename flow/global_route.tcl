@@ -3,6 +3,15 @@ set input_stage 4_2_cts_repair
 source flow/open_stage.tcl
 set_wire_rc -clock -layer M5
 
+# LAYER ADJUSTMENTS
+# With 0.25 on every layer, global route used 42% of M2 and 29% of M3 against under 5% of M5 to M7, and the detailed
+# router spent two passes of 39 and 53 minutes on end-of-line and spacing markers on M2 and M3 (run signoff-1). More
+# of M2 and M3 is held back here, and less above, so that wires move up. Placement keeps 0.25 from open_stage.tcl.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$::env(RDCH_MAX_ROUTING_LAYER) 0.15
+
 # GLOBAL ROUTE
 # A route that leaves overflow stops the stage
 pin_access

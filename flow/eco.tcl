@@ -15,14 +15,33 @@ report_stage_timing 5_4_eco_start annotated
 # HOLD ECO
 # The tree's and global route's repair kept 10 ps of hold on estimated wires, and extraction moves some endpoints
 # under it (the worst was a scan input at -10 ps on run signoff-2). Those get delay buffers on the routed database.
-# Every other cell is locked while the new ones are legalized, and only the nets of cells that were added, moved or
-# resized lose their wires and are routed again.
+# Every cell that keeps its size and place is locked while the others are legalized, and only the nets of cells that
+# were added, moved or resized lose their wires and are routed again.
 set hold_margin $::env(RDCH_HOLD_MARGIN)
 set endpoints [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000000 \
   -endpoint_path_count 1]]
 puts "Hold ECO: $endpoints endpoints under $hold_margin ps"
 
-if {$endpoints} {
+# CLOCK SLEW
+# Each SRAM clock pin (25 fF) hangs on the register leaf nearest to it, and on run signoff-2 a BUFx8 leaf with two of
+# them gave 116 ps of slew at SS, which was 83 ps at TT against sign-off's 60. Leaf buffers that drive an SRAM are
+# sized up to BUFx16f.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUFx(8|12)_ASAP7} [[[$iterm getInst] getMaster] getName]]} {
+      dict set leaf_drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+puts "Clock slew ECO: [dict size $leaf_drivers] leaf buffers drive an SRAM"
+
+if {$endpoints || [dict size $leaf_drivers]} {
   remove_fillers
   set before {}
   foreach inst [$block getInsts] {
@@ -30,10 +49,14 @@ if {$endpoints} {
   }
 
   global_route -start_incremental
+  dict for {name inst} $leaf_drivers {
+    $inst swapMaster $strong
+  }
   repair_timing -hold -hold_margin $hold_margin
 
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && ![$inst isFixed] && ![dict exists $leaf_drivers $name]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -56,7 +79,7 @@ if {$endpoints} {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
     }

@@ -336,10 +336,15 @@ Each stage reads the database of the stage before it and writes its own to ``bui
      - detailed route on M2 to M7 (M1 inside the cells), antenna check and repair rounds
    * - ``5_3_fill``
      - ``flow/fill.tcl``
-     - decaps and fillers of each threshold's implant
+     - fillers of each threshold's implant
+   * - ``5_4_eco``
+     - ``flow/eco.tcl``
+     - extraction, hold repair on the extracted parasitics with the 10 ps margin, SRAM clock leaves sized up to ``BUFx16f``, legalization of the changed cells alone, rerouting of their nets, fill
    * - ``6_final``
      - ``flow/final.tcl``
      - extraction with the kit's rules, timing at both corners on the extracted parasitics, final database, DEF and netlist
+
+Global route holds back 0.5 of M2, 0.4 of M3, 0.25 of M4 and 0.15 of M5 to M7, while placement sees 0.25 on every layer.
 
 The setup margin at the tree comes from the first trial: the design met setup after the tree's repair (-0.09 ps) and read 58 ps short at global route, where the repair then took 25 minutes.
 The hold margin leaves room for the top's flat timing, which reads hold inside a block a few ps worse than the block alone.
@@ -580,8 +585,10 @@ Make targets
 Not done yet
 ------------
 
-- No detailed route has finished yet, so the routed database, the GDS, the views and the full sign-off run are still to come. The make targets for them are written and were tried on copies of partly routed databases.
-- The stage-slack report finds stages with too little logic for sizing and Vt to absorb their slack (see ``runs/``), which needs an RTL change before the RTL freeze.
+- The stage-slack report finds five stages over 80 ps on the routed design of run ``signoff-2``. A Vt recovery stage on the routed database (cells swapped to RVT where slack allows) is being tried, and the early decision, whose data logic is a few gates, needs the RTL to merge it with its neighbour.
+- Detailed routing takes about 150 minutes at 8 threads, most of it in the first two passes on M2 end-of-line markers.
+- The sample-buffer SRAMs' clock pins hang on register leaves. The ECO stage sizes those leaves up, but a leaf of their own per SRAM, built in the tree stage, would be cleaner.
+- ``scan_out`` carries each chain's last QN in functional mode, while the RTL and the testbench hold it at 0 (see ``runs/signoff_2.rst``).
 - The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,965 of them after the tree.
 - Decap cells are not placed, because the fill stage runs after routing.
 - Timing before extraction rests on the flow's parasitic estimates and on the typical-only SRAM views, so its slacks are estimates.

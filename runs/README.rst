@@ -78,6 +78,26 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - not finished
      - cells 11,139 (57%)
      - `full_run`_
+   * - ``signoff-2``
+     - 00db2ef, flow of 960b954, from a clean checkout
+     - ``make signoff``: GDS, views, sign-off, reports
+     - +19.0 (sign-off, SS)
+     - 0
+     - -4.45 (sign-off, SS)
+     - 0
+     - 0
+     - cells 64,285 (56.8%)
+     - `signoff_2`_
+   * - ``signoff-3``
+     - 00db2ef, flow of b06d725, the build of ``signoff-2`` kept up to fill
+     - ``make signoff`` with the ECO stage, in the ECO's detailed route at this commit
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `signoff_2`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -97,3 +117,4 @@ The checks written by the project, each seen failing once on a bad input, are li
 .. _tree_trial: tree_trial.rst
 .. _full_run: full_run.rst
 .. _mutants: mutants.rst
+.. _signoff_2: signoff_2.rst

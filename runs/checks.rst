@@ -51,6 +51,9 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``scripts/gds`` and the views' checks
      - no SLVT GDS, a technology LEF without its vias, the database whose M7 straps were 16 nm from the reserved tracks, a wire on a reserved track, a deleted pin shape, an unrouted database for extraction, an SDC that still sets the driving cell, a fast session loaded with SS Liberty, an unstitched database, a mode SDC without the front-end budgets
      - each failed, and the M7 fault led to the grid change in ``flow/pdn.tcl``
+   * - ``scripts/layout_picture``
+     - a missing GDS, and a layer list that matches no entry of the platform's layer properties
+     - exit 1 in each
    * - testbench
      - a flipped expected bit, a short vector file, a missing run folder, an RTL copy with ``dec_rel[5]`` inverted or ``apb_pslverr`` forced high, a short watchdog
      - BENCH FAIL in each

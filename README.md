@@ -5,46 +5,66 @@ Each cycle it takes one 7-bit sample from each reader, recovers gain, offset and
 It hands one hard decision with a 6-bit sign-magnitude reliability per cycle to the LDPC decoder at a fixed latency of 401 cycles, finds the sync mark jointly on both readers, keeps the last 2,048 cycles of samples in four 256x32 SRAMs for replay, and has an APB register file on its own clock.
 It is built flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with `EQ_TAPS` = 8.
 
-![placed rdch](runs/placed.png)
+![routed rdch](runs/routed.png)
 
-The picture is the placed design of run `place-eq8` (reader 0's sample banks north-west, reader 1's south-west, the traceback banks in the east column).
+The picture shows M2 to M7 of the routed design of run `signoff-2` (the sample-buffer SRAMs of both readers on the west edge, the traceback SRAMs in the east column, the grid's M7 straps across the core).
+
+## RTL freeze
+
+The RTL is frozen at commit 00db2ef, at `EQ_TAPS` = 8. Any later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit.
+The floorplan derives this outline from 53% utilization:
+
+| figure | value |
+|---|---|
+| core | 177.12 x 110.70 um |
+| die (width x height) | 179.28 x 112.86 um |
+| die_area_um2 | 20,233.54 |
+
+The stage-slack report already asks for changes that the freeze allows: see the open items.
 
 ## Targets against measured figures
 
-The RTL has not changed since commit 00db2ef. The flow figures come from run `signoff-1` (commit fb5da16, from a clean checkout), whose detailed routing had not finished when this README was written, so the table gives its figures at global route, which rest on the flow's own parasitic estimates. The bench, coverage and mutant figures are from commit 794da76.
+The figures come from run `signoff-2`: `make signoff NUM_CORES=8` from a clean checkout of commit 960b954 (the RTL of 00db2ef), with the crossing entries of 4ffc9ca taken in before its sign-off step. Its verdict is `SIGNOFF FAIL`. The current commit adds the ECO stage `5_4_eco`, whose run (`signoff-3`) had not finished at this commit. Details are in `runs/signoff_2.rst`.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 | `signoff run --only lock,design,bench` |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff run --only coverage`, commit 794da76 |
-| mutants (30 over all, 20 in control) | 26 and 14 caught | 29 and 18 | `signoff run --only mutants`, commit 794da76 |
-| timing loop, sample to phase update | at most 15 edges, equal in model and RTL | 13 / 14 / 15 at the newest, middle and oldest offset | `scripts/loop_latency.py` on the RTL; the netlist mode is not yet run on the routed netlist |
-| cells (synthesized, without buffers and ties) | about 48,000 | 54,535 at `EQ_TAPS` = 8 | `place-eq8`, `signoff-1` |
-| utilization at the floorplan | 53% | 52.9% (core 177.12 x 110.70 um, die 179.28 x 112.86 um) | `signoff-1` |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | -0.95 ps, TNS -2.4 ps at global route (estimate) | `signoff-1` |
-| hold at SS and FF | slack at least 0 | +10.0 ps at global route (estimate) | `signoff-1` |
-| global route overflow | none | none (M2 42%, M3 29%) | `signoff-1` |
-| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 16 of 41 outside, -11 to 328 ps, on the global-route database (estimate) | `scripts/stage_slack`, `signoff-1` |
-| SLVT share | at most 32% | 7.5% of logic cells at global route | `scripts/cell_report`, `signoff-1` |
-| scan chains | 16, balanced, one clock each | 13 on clk of 417 to 418 flops, 3 on pclk of 314 to 315 | `scripts/check_floorplan`, `signoff-1` |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `make reset-sim`, commit 9d98e01 |
-| routing, DRC, LVS, static IR drop, extracted timing, views | sign-off passes | not run yet | |
+| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 | `signoff-2` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff-2` |
+| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 90.0% | `signoff-2` |
+| timing loop, sample to phase update | at most 15 edges | 13 / 14 / 15 at the newest, middle and oldest offset, on the routed netlist | `signoff-2`, `scripts/loop_latency.py` |
+| cells (synthesized, without buffers and ties) | about 48,000 | 54,528 at `EQ_TAPS` = 8 (64,285 placed with buffers, hold buffers and the tree) | `signoff-2` |
+| utilization at the floorplan | 53% | 52.9% (56.8% routed) | `signoff-2` |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +19.0 ps (TT +237.9, FF +283.5), extracted | `signoff-2` |
+| hold at SS, TT and FF | slack at least 0 | -4.45 ps at SS on one endpoint (`scan_in[10]`), TT +0.42, FF +0.55 | `signoff-2` |
+| clock slew at TT | at most 60 ps | 83.2 ps at 16 pins of one SRAM leaf | `signoff-2` |
+| clock skew, latency at SS | sign-off's limits | 62.6 ps, 317 ps | `signoff-2` |
+| global route overflow | none | none | `signoff-2` |
+| detailed route, DRC, LVS | no violation | 0 router markers, 0 DRC violations, LVS passes | `signoff-2` |
+| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 5 of 41 outside, 19.2 to 358.4 ps | `signoff-2`, `scripts/stage_slack` |
+| SLVT share | at most 32% | 7.7% of logic cells | `signoff-2`, `scripts/cell_report` |
+| scan chains | 16, balanced, one clock each, shift passes | 13 on clk of 417 to 418 flops, 3 on pclk of 314 to 315; shift passes through all 16 on `6_final.v` | `signoff-2`, `scripts/scan_shift` |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `signoff-2` (RTL); the netlist level, stopped there to start `signoff-3`, was run again alone on the same `1_synth.v` (85 s) |
+| static IR drop and power | sign-off's limits | not run: the workload fails on the final netlist (below) | `signoff-2` |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface and review table in `doc/`, with the Python model in `model/` bit-exact with the RTL at every port in every cycle.
-- Full RTL of every unit in `rtl/`, each with a unit test against its model in `tests/unit/`.
-- The top-level testbench `tb/rdch_tb.sv`: eleven runs generated by `model/generate.py` into `tests/cases/`, passing the bench, coverage and mutant checks of `signoff`.
-- Constraints for modes `func` and `shift`, with the scan ports timed by the clock of their chain.
-- The flow from synthesis to the final database: floorplan, macros, pins, M7 reservation, power grid to M9, taps, scan flop swap, global placement, sixteen scan chains stitched by location, detailed placement, clock trees on M5 wire RC with the SRAMs on the register tree and delay buffers ahead of early clock gates, setup and hold repair at both corners, global route with repair, detailed route, fill and extraction.
-- `make views` (GDS, LEF abstract with the reserved M7 tracks free, Liberty at SS and FF each in its own session, netlist, SPEF, SDC by mode) and `make signoff` (every stage, the views, `signoff run`, and the project's own checks). Both are written and were tried on copies of partly routed databases, not yet on a routed one.
-- The project's own checks: floorplan and chain check in CI, scan shift simulation, four-state reset simulation, stage slack, clock latency and skew, utilization and SLVT share, loop count on the netlist.
+- Full RTL of every unit in `rtl/`, each with a unit test against its model in `tests/unit/`. The RTL is frozen.
+- The top-level testbench `tb/rdch_tb.sv`: eleven runs generated by `model/generate.py` into `tests/cases/`.
+- Constraints for modes `func` and `shift`, with the scan ports timed by the clock of their chain, and crossing entries for both handshakes, both resets and the held words.
+- The flow from synthesis to GDS: floorplan, macros, pins, M7 reservation, power grid to M9, taps, scan flop swap, sixteen scan chains stitched by location, clock trees on M5 wire RC, setup and hold repair at both corners, global route, detailed route, fill, an ECO stage on extracted parasitics, extraction, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC by mode.
+- One `make signoff` run from a clean checkout (`signoff-2`), with routing, DRC, LVS, equivalence, crossings, setup at every corner and the electrical checks passing.
+- The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and SLVT share, loop count on the netlist.
 
 Open (each also in `signoff/pending`):
-- The routed database, GDS, views and the full sign-off run: detailed routing of `signoff-1` ran for over two hours and had not finished at this commit (see `runs/full_run.rst`).
-- Stage balance: 16 of 41 loop and equalizer stages lie outside 0 to 80 ps on the global-route database. The error history, path metrics and early decision carry too little logic, and need the RTL to merge them with the stages beside them. That change comes before the RTL freeze, which is not declared yet.
-- Cell count 54,535 at `EQ_TAPS` = 8 against about 48,000.
+- Hold at SS misses by 4.45 ps on one scan input, and the clock slew at TT is 83 ps at one SRAM leaf. The ECO stage `5_4_eco` of the current commit repairs hold on extracted parasitics and sizes up every clock leaf that drives an SRAM. Its run, `signoff-3`, was still in its detailed route at this commit.
+- The gate-level runs fail on the final netlist, and so power and IR drop could not run: the testbench holds `scan_out` at 0, as the RTL drives it, while the stitched netlist drives each chain's last flop there in functional mode. Gating `scan_out` with `scan_en` at the chain ends would make the netlist match the RTL in functional mode.
+- The `rtl` check finds 28 registers of `u_npbm.first` that differ from the RTL and 16 netlist bits without a partner, although the synthesized and final netlists are equivalent and the synthesized netlist passes every bench run. Not yet diagnosed.
+- `runs/signoff.csv` is not written yet (`signoff run --record`), so the record check fails.
+- Stage balance: 5 of 41 stages lie over 80 ps on the routed design. A Vt recovery stage (swaps to RVT where the slack allows) is being tried, and the early decision needs an RTL merge with its neighbour.
+- Detailed routing takes about 150 minutes at 8 threads.
+- Cell count 54,528 at `EQ_TAPS` = 8 against about 48,000.
 - One surviving mutant in the backward pass' margin that shows only in about 1 bit in 1,000 to 10,000, and three argued unreachable (see `doc/verification.rst`).
 - The sync run's own check in the generator finds one false mark on plain data, because a 32-position correlator sits only about three standard deviations above random data.
 - The front end's model shows two limits of the timing loop: a 0.4-sample phase step in the weak direction slips one bit, and acquisition can settle 0.65 sample off the window centre, so the specification states a residual frequency error of 20 ppm over the 40,000-cycle gate.
@@ -58,6 +78,6 @@ Open (each also in `signoff/pending`):
 
 runs the lock, design, bench, mutant and coverage checks of `signoff` (the project's sign-off command, which must be installed), the loop latency report, the flow from synthesis through global placement with the scan chains, `signoff run --early` on the placed database, and the floorplan and scan check. It took 30 minutes on this machine from a clean clone with an empty HOME (commit be2fd62, with a detailed route running beside it). `.ci/run` installs what these use and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (to the routed, filled and extracted database), `make gds`, `make views`, `make reports`, `make scan-shift`, `make reset-sim`, `make signoff` (all of them and `signoff run`), `make latency`, `make vectors` (regenerates `tests/cases/`, about four minutes).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (to the routed, filled, repaired and extracted database), `make gds`, `make views`, `make reports`, `make scan-shift`, `make reset-sim`, `make signoff` (all of them and `signoff run`), `make latency`, `make vectors` (regenerates `tests/cases/`, about four minutes).
 
 Tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout's Python module, Python 3 with NumPy, and `signoff`.

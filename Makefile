@@ -64,8 +64,7 @@ route: cts
 
 final: route
 	$(call stage,5_3_fill,fill,5_2_detail_route)
-	$(call stage,5_4_eco,eco,5_3_fill)
-	$(call stage,6_final,final,5_4_eco)
+	$(call stage,6_final,final,5_3_fill)
 
 # SIGN-OFF
 # Every stage to GDS, the views, the sign-off command and the project's own reports. Each step runs even when one

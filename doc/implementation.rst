@@ -337,9 +337,6 @@ Each stage reads the database of the stage before it and writes its own to ``bui
    * - ``5_3_fill``
      - ``flow/fill.tcl``
      - fillers of each threshold's implant
-   * - ``5_4_eco``
-     - ``flow/eco.tcl``
-     - extraction, hold repair on the extracted parasitics with the 10 ps margin, SRAM clock leaves sized up to ``BUFx16f``, legalization of the changed cells alone, rerouting of their nets, fill
    * - ``6_final``
      - ``flow/final.tcl``
      - extraction with the kit's rules, timing at both corners on the extracted parasitics, final database, DEF and netlist
@@ -587,7 +584,8 @@ Not done yet
 
 - The stage-slack report finds five stages over 80 ps on the routed design of run ``signoff-2``. A Vt recovery stage on the routed database (cells swapped to RVT where slack allows) is being tried, and the early decision, whose data logic is a few gates, needs the RTL to merge it with its neighbour.
 - Detailed routing takes about 150 minutes at 8 threads, most of it in the first two passes on M2 end-of-line markers.
-- The sample-buffer SRAMs' clock pins hang on register leaves. The ECO stage sizes those leaves up, but a leaf of their own per SRAM, built in the tree stage, would be cleaner.
+- Run ``signoff-2`` misses hold by 4.45 ps at one scan input and clock slew at TT at one SRAM leaf. The ECO stage that was to mend both on the routed database failed (see ``runs/signoff_2.rst``) and is not part of the flow.
+- The sample-buffer SRAMs' clock pins hang on register leaves, where two of them slow one leaf's clock edge. A leaf of their own per SRAM, built in the tree stage, or a stronger leaf buffer would mend it.
 - ``scan_out`` carries each chain's last QN in functional mode, while the RTL and the testbench hold it at 0 (see ``runs/signoff_2.rst``).
 - The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,965 of them after the tree.
 - Decap cells are not placed, because the fill stage runs after routing.

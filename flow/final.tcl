@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input_stage 5_4_eco
+set input_stage 5_3_fill
 source flow/open_stage.tcl
 
 # RESULTS

@@ -90,7 +90,7 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - `signoff_2`_
    * - ``signoff-3``
      - 00db2ef, flow of b06d725, the build of ``signoff-2`` kept up to fill
-     - ``make signoff`` with the ECO stage, in the ECO's detailed route at this commit
+     - ECO stage stopped in its detailed route (568,217 markers at 30% of the first pass)
      -
      -
      -

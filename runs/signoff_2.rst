@@ -4,8 +4,8 @@ First sign-off runs (signoff-2, signoff-3)
 ``signoff-2`` is ``make signoff NUM_CORES=8`` in a fresh clone with an empty ``build/``, started from commit 960b954.
 Commit 4ffc9ca (crossing entries and the picture script, neither of them an input of any stage) was pulled into the clone before the sign-off step began.
 The RTL is that of commit 00db2ef, unchanged since.
-``signoff-3`` is ``make signoff`` again in the same clone at commit b06d725, which adds the ECO stage ``5_4_eco`` between fill and the final stage.
-Every stage up to fill found its inputs' content unchanged and was kept, so the result equals a run of b06d725 from an empty ``build/``.
+``signoff-3`` is ``make signoff`` again in the same clone at commit b06d725, which added an ECO stage ``5_4_eco`` between fill and the final stage.
+Every stage up to fill found its inputs' content unchanged and was kept. The ECO failed, and the stage was taken out of the flow again.
 
 Global route
 ------------
@@ -141,5 +141,24 @@ The project's reports on the routed database of ``signoff-2``:
 - ``CELL REPORT PASS: SLVT is 7.7% of the logic cells, at most 32%``.
 - ``CLOCK REPORT PASS``, ``LATENCY PASS: 13, 14 and 15 edges at the newest, middle and oldest offsets`` (netlist), ``SCAN SHIFT PASS`` (6,373 flops in 16 chains of ``6_final.v``).
 - The four-state reset simulation passed on the RTL. Its netlist level was stopped so that ``signoff-3`` could start, and was run again alone on the same ``1_synth.v``: ``0 unknown outputs, 0 rule violations, 0 mismatches against the model``, ``RESET SIM PASS`` (85 s).
+
+ECO of ``signoff-3``
+--------------------
+
+The stage read the filled database, extracted it, and found 142 endpoints under the 10 ps hold margin on the extracted parasitics.
+It sized up the five clock leaves that drive an SRAM to ``BUFx16f``, inserted 35 hold buffers, locked every other cell while the changed ones were legalized (150 cells added, moved or resized), and destroyed the wires of their 300 nets before rerouting::
+
+   Hold ECO: 142 endpoints under 10 ps
+   Clock slew ECO: 5 leaf buffers drive an SRAM
+   [INFO RSZ-0032] Inserted 35 hold buffers.
+   Hold ECO: 150 cells added, moved or resized, 300 nets to route again
+       Completing 20% with 0 violations.
+       Completing 30% with 568217 violations.
+
+The markers lay on M2 across the core, on nets that the ECO had not touched.
+The extraction ran in the same session ahead of the edits, and extraction drops the router's patch wires from the database, which is why the final stage writes its outputs before it extracts.
+The router then found every patched end-of-line and minimum-area spot open again.
+The run was stopped 25 minutes into its first pass.
+The next attempt reads the parasitics of an extraction that runs in a session of its own.
 
 .. _full_run: full_run.rst

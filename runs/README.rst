@@ -111,6 +111,13 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
 
 The checks written by the project, each seen failing once on a bad input, are listed in `checks`_.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 00db2ef with ``EQ_TAPS`` = 8, the RTL of every run from ``place-eq8`` on.
+Its floorplan at 53% utilization has a core of 177.12 x 110.70 um and a die of 179.28 x 112.86 um (``die_area_um2`` 20,233.54), as ``signoff-2`` reports it.
+A later change to ``rtl/`` names its reason (a report, a review finding or a failing test) in its commit.
+
 .. _checks: checks.rst
 .. _eq_taps: eq_taps.rst
 .. _place_eq8: place_eq8.rst

@@ -582,7 +582,7 @@ Make targets
 Not done yet
 ------------
 
-- The stage-slack report finds five stages over 80 ps on the routed design of run ``signoff-2``. A Vt recovery stage on the routed database (cells swapped to RVT where slack allows) is being tried, and the early decision, whose data logic is a few gates, needs the RTL to merge it with its neighbour.
+- The stage-slack report finds five stages over 80 ps on the routed design of run ``signoff-2``. The Vt recovery script ``flow/vt_recovery.tcl``, run by hand on the routed database, brings three of them in (``runs/vt_trial.rst``), and is not yet a make stage. The path metrics and the early decision need the RTL or the reset's structure to change.
 - Detailed routing takes about 150 minutes at 8 threads, most of it in the first two passes on M2 end-of-line markers.
 - Run ``signoff-2`` misses hold by 4.45 ps at one scan input and clock slew at TT at one SRAM leaf. The ECO stage that was to mend both on the routed database failed (see ``runs/signoff_2.rst``) and is not part of the flow.
 - The sample-buffer SRAMs' clock pins hang on register leaves, where two of them slow one leaf's clock edge. A leaf of their own per SRAM, built in the tree stage, or a stronger leaf buffer would mend it.

@@ -98,6 +98,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      -
      -
      - `signoff_2`_
+   * - ``vt-trial``
+     - 00db2ef, ``flow/vt_recovery.tcl`` by hand on ``5_2_detail_route`` of ``signoff-2``
+     - Vt recovery on the routed database (extracted)
+     - +15.15
+     - 0
+     - +3.75
+     - 0
+     - not rerouted
+     - 35,543 cells swapped to RVT
+     - `vt_trial`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -125,3 +135,4 @@ A later change to ``rtl/`` names its reason (a report, a review finding or a fai
 .. _full_run: full_run.rst
 .. _mutants: mutants.rst
 .. _signoff_2: signoff_2.rst
+.. _vt_trial: vt_trial.rst

@@ -51,6 +51,12 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``scripts/gds`` and the views' checks
      - no SLVT GDS, a technology LEF without its vias, the database whose M7 straps were 16 nm from the reserved tracks, a wire on a reserved track, a deleted pin shape, an unrouted database for extraction, an SDC that still sets the driving cell, a fast session loaded with SS Liberty, an unstitched database, a mode SDC without the front-end budgets
      - each failed, and the M7 fault led to the grid change in ``flow/pdn.tcl``
+   * - ``scripts/stage_slack``, Liberty cover
+     - ``RDCH_LIBS`` without its LVT files, on the routed database of ``signoff-2``
+     - ``STAGE SLACK FAIL: ... _057520_ is a INVx1_ASAP7_75t_L, which no Liberty file read here describes``
+   * - ``flow/vt_recovery.tcl``
+     - a development copy that failed to take back swaps of cells with brackets in their names, and an input database that already holds RVT cells
+     - FLW-173 (23 faults left after the repair) and FLW-178
    * - ``scripts/layout_picture``
      - a missing GDS, and a layer list that matches no entry of the platform's layer properties
      - exit 1 in each

@@ -62,7 +62,7 @@ Open (each also in `signoff/pending`):
 - The gate-level runs fail on the final netlist, and so power and IR drop could not run: the testbench holds `scan_out` at 0, as the RTL drives it, while the stitched netlist drives each chain's last flop there in functional mode. Gating `scan_out` with `scan_en` at the chain ends would make the netlist match the RTL in functional mode.
 - The `rtl` check finds 28 registers of `u_npbm.first` that differ from the RTL and 16 netlist bits without a partner, although the synthesized and final netlists are equivalent and the synthesized netlist passes every bench run. Not yet diagnosed.
 - `runs/signoff.csv` is not written yet (`signoff run --record`), so the record check fails.
-- Stage balance: 5 of 41 stages lie over 80 ps on the routed design. A Vt recovery stage (swaps to RVT where the slack allows) is being tried, and the early decision needs an RTL merge with its neighbour.
+- Stage balance: 5 of 41 stages lie over 80 ps on the routed design. `flow/vt_recovery.tcl`, run by hand on the routed database (`runs/vt_trial.rst`), swaps 35,543 cells to RVT, cuts standard-cell leakage at SS by 41%, clears the hold miss, and brings three of the five in. Path metrics (151 ps) and the early decision (226 ps) stay over, and need the RTL or the reset's structure to change. The script is not yet a make stage: every later session must read the RVT views first.
 - Detailed routing takes about 150 minutes at 8 threads.
 - Cell count 54,528 at `EQ_TAPS` = 8 against about 48,000.
 - One surviving mutant in the backward pass' margin that shows only in about 1 bit in 1,000 to 10,000, and three argued unreachable (see `doc/verification.rst`).

@@ -159,6 +159,9 @@ The markers lay on M2 across the core, on nets that the ECO had not touched.
 The extraction ran in the same session ahead of the edits, and extraction drops the router's patch wires from the database, which is why the final stage writes its outputs before it extracts.
 The router then found every patched end-of-line and minimum-area spot open again.
 The run was stopped 25 minutes into its first pass.
-The next attempt reads the parasitics of an extraction that runs in a session of its own.
+
+A second attempt by hand, on a copy of the same filled database at 8 threads, ran the extraction in a session of its own and read its SPEF in the ECO's session.
+It made the same edits and routed without the flood of markers (466 at 30% and 40% of the first pass), which confirms the cause.
+Its first pass still walks the whole die, about 40 minutes for 300 nets, so it had not finished at this commit and the ECO is not yet a stage of the flow.
 
 .. _full_run: full_run.rst

@@ -58,7 +58,7 @@ Closed:
 - The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and SLVT share, loop count on the netlist.
 
 Open (each also in `signoff/pending`):
-- Hold at SS misses by 4.45 ps on one scan input, and the clock slew at TT is 83 ps at one SRAM leaf. A first ECO stage for both on the routed database (`signoff-3`) failed, because the extraction that it ran in the same session dropped the router's patch wires before it routed again. It is not part of the flow yet.
+- Hold at SS misses by 4.45 ps on one scan input, and the clock slew at TT is 83 ps at one SRAM leaf. A first ECO stage for both on the routed database (`signoff-3`) failed, because the extraction that it ran in the same session dropped the router's patch wires before it routed again. A second attempt by hand, with the extraction in a session of its own, reroutes without that flood of markers, but its first pass takes about 40 minutes over the whole die and had not finished at this commit. The ECO is not part of the flow yet. The Vt recovery trial below also clears the hold miss.
 - The gate-level runs fail on the final netlist, and so power and IR drop could not run: the testbench holds `scan_out` at 0, as the RTL drives it, while the stitched netlist drives each chain's last flop there in functional mode. Gating `scan_out` with `scan_en` at the chain ends would make the netlist match the RTL in functional mode.
 - The `rtl` check finds 28 registers of `u_npbm.first` that differ from the RTL and 16 netlist bits without a partner, although the synthesized and final netlists are equivalent and the synthesized netlist passes every bench run. Not yet diagnosed.
 - `runs/signoff.csv` is not written yet (`signoff run --record`), so the record check fails.

@@ -13,12 +13,21 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 STAGE_VARS = RDCH_LIBS RDCH_FAST_LIBS RDCH_SDC RDCH_DONT_USE RDCH_UTILIZATION RDCH_ASPECT RDCH_CORE_MARGIN RDCH_MACRO_HALO \
   RDCH_PIN_CHANNEL RDCH_DENSITY_MARGIN RDCH_MIN_ROUTING_LAYER RDCH_MAX_ROUTING_LAYER RDCH_HOLD_MARGIN RDCH_SETUP_MARGIN
 
-# Runs flow/SCRIPT.tcl on the previous stage's database unless nothing that it reads has changed
+# Detailed routing is most of the run and scales with threads, so it takes more of them, pinned as for the rest
+ROUTE_CORES = 12
+OPENROAD_ROUTE = openroad -exit -no_init -no_splash -threads $(ROUTE_CORES)
+
+# The stages after Vt recovery also read the RVT Liberty (flow/open_stage.tcl). Only their commands name it, so that
+# no earlier stage can choose an RVT cell.
+RVT_ENV = env RDCH_RVT_LIBS="$(RDCH_RVT_LIBS)" RDCH_RVT_FAST_LIBS="$(RDCH_RVT_FAST_LIBS)"
+
+# Runs flow/SCRIPT.tcl on the previous stage's database unless nothing that it reads has changed. The fifth argument
+# goes ahead of the command (an environment), and the sixth replaces the openroad command.
 define stage
 	@mkdir -p $(RDCH_BUILD)/reports
 	scripts/run_stage --name $(1) --output $(RDCH_BUILD)/results/$(1).odb --log $(RDCH_BUILD)/logs/$(1).log \
 	  --inputs flow/$(2).tcl flow/open_stage.tcl $(SDC) $(RDCH_BUILD)/results/$(3).odb $(4) --vars $(STAGE_VARS) \
-	  -- $(OPENROAD) flow/$(2).tcl
+	  -- $(5) $(if $(6),$(6),$(OPENROAD)) flow/$(2).tcl
 endef
 
 .PHONY: synth floorplan place cts route final signoff scan-shift ci-flow check-floorplan early orfs-synth
@@ -60,19 +69,22 @@ cts: place
 # ROUTING
 route: cts
 	$(call stage,5_1_global_route,global_route,4_2_cts_repair)
-	$(call stage,5_2_detail_route,detail_route,5_1_global_route)
+	$(call stage,5_2_detail_route,detail_route,5_1_global_route,,,$(OPENROAD_ROUTE))
 
+# Vt recovery swaps cells to the RVT flavour of the same footprint on the routed database, which leaves every wire
 final: route
-	$(call stage,5_3_fill,fill,5_2_detail_route)
-	$(call stage,6_final,final,5_3_fill)
+	$(call stage,5_2_vt_recovery,vt_recovery,5_2_detail_route)
+	$(call stage,5_3_fill,fill,5_2_vt_recovery,,$(RVT_ENV))
+	$(call stage,6_final,final,5_3_fill,,$(RVT_ENV))
 
 # SIGN-OFF
-# Every stage to GDS, the views, the sign-off command and the project's own reports. Each step runs even when one
+# Every stage to GDS, the views, the sign-off command (its figures recorded in runs/signoff.csv) and the project's
+# own reports. Each step runs even when one
 # before it failed, and the target fails at the end if any did.
 signoff: final
 	@failed=""; \
 	for step in gds views; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	signoff run signoff/rdch.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run signoff/rdch.toml -j $(NUM_CORES) --record || failed="$$failed signoff"; \
 	for step in reports scan-shift reset-sim; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

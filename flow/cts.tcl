@@ -44,9 +44,31 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Each macro's clock pin (about 25 fF, some forty registers' worth) gets a leaf buffer of its own beside the leaf
+# buffer of its nearest register and on the same input net, so that it arrives with the registers without loading
+# their leaf. A leaf that also drove two such pins had 83 ps of clock slew at TT, against 60.
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach {clock_pin register} $macro_clocks {
-  $clock_pin connect [[$register findITerm CLK] getNet]
-  puts "[[$clock_pin getInst] getName] clocked from [[[$register findITerm CLK] getNet] getName] beside [$register getName]"
+  set leaf_net [[$register findITerm CLK] getNet]
+  set leaf_driver ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    utl::error FLW 142 "The leaf net [$leaf_net getName] of [$register getName] is driven by no clock buffer"
+  }
+  set macro_name [[$clock_pin getInst] getName]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_name]
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set macro_net [odb::dbNet_create $block clknet_macro_$macro_name]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $clock_pin connect $macro_net
+  puts "$macro_name clocked by [$buffer getName] beside [$leaf_driver getName], the leaf buffer of [$register getName]"
 }
 check_supplies
 detailed_placement

@@ -8,6 +8,16 @@ foreach liberty $::env(RDCH_LIBS) {
 foreach liberty $::env(RDCH_FAST_LIBS) {
   read_liberty -corner fast $liberty
 }
+# The stages after Vt recovery also read the RVT twins, which only that stage brings in. Earlier stages must not see
+# them, or repair would choose RVT cells.
+if {[info exists ::env(RDCH_RVT_LIBS)]} {
+  foreach liberty $::env(RDCH_RVT_LIBS) {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $::env(RDCH_RVT_FAST_LIBS) {
+    read_liberty -corner fast $liberty
+  }
+}
 read_db $::env(RDCH_BUILD)/results/$input_stage.odb
 
 # Every name in the SDC must match an object, so a warning that one matches nothing stops the stage

@@ -177,6 +177,11 @@ foreach domain {clk pclk} {
 # STITCHING
 # SI of the first flop hangs on a buffer at the scan_in pin, and SI of every later flop on the previous flop's QN
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 161 "scan_en has no net"
+}
 set core [$block getCoreArea]
 set wire_length 0
 set longest_link 0
@@ -253,15 +258,16 @@ dict for {index chain} $chains {
     utl::error FLW 155 "scan_out\[$index\] is driven by $driver_master, where a tie cell or its port buffer was expected"
   }
 
-  # The last QN reaches the port wire through a buffer beside its flop, so that the flop's functional paths do not
-  # carry that wire
+  # The last QN reaches the port wire through an AND gate with scan_en beside its flop. The port then stays low in
+  # functional mode, as the RTL drives it, and the flop's functional paths do not carry the port wire.
   lassign [lindex $flops end] last_flop
-  set isolation [odb::dbInst_create $block $buffer_master scan_out${index}_isolation]
-  $isolation setLocation {*}[$last_flop getLocation]
-  $isolation setPlacementStatus PLACED
-  [$isolation findITerm A] connect $link
+  set gate [odb::dbInst_create $block $gate_master scan_out${index}_gate]
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $link
+  [$gate findITerm B] connect $scan_enable
   set port_link [odb::dbNet_create $block scan_out${index}_chain]
-  [$isolation findITerm Y] connect $port_link
+  [$gate findITerm Y] connect $port_link
   $buffer_input connect $port_link
 }
 

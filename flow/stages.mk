@@ -7,6 +7,10 @@ rdch_corner_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_2111
   $(RDCH_LIB_DIR)/fakeram7_256x32.lib $(RDCH_LIB_DIR)/fakeram7_128x64.lib
 export RDCH_LIBS = $(call rdch_corner_libs,SS)
 export RDCH_FAST_LIBS = $(call rdch_corner_libs,FF)
+# The RVT twins of the LVT groups, which Vt recovery swaps in. Not exported: see RVT_ENV in the Makefile.
+rdch_rvt_libs = $(foreach lib,$(1),$(if $(findstring _LVT_,$(notdir $(lib))),$(subst _LVT_,_RVT_,$(lib))))
+RDCH_RVT_LIBS = $(call rdch_rvt_libs,$(RDCH_LIBS))
+RDCH_RVT_FAST_LIBS = $(call rdch_rvt_libs,$(RDCH_FAST_LIBS))
 export RDCH_SDC = flow/rdch_flow.sdc
 
 # Synthesis bars the scan flops and clock gates, which the floorplan and the RTL bring in, and DFFHQx4, which has no

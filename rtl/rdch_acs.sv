@@ -36,31 +36,27 @@ module rdch_acs (
     assign difference_next[s] = (magnitude > 127) ? 7'd127 : magnitude[6:0];
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      path_metric <= '0;
+      word <= '0;
+    end else begin
+      path_metric <= metric_next;
+      word <= {difference_next, decision_next};
+    end
+  end
+
   // PAIRWISE COMPARISONS
-  // The 28 comparisons of the new metrics are made here and registered with them, which takes them
-  // out of the best-state stage. Pair (h, l) with h > l is bit h (h - 1) / 2 + l, set when state h
-  // has the lower metric.
-  logic [27:0] ahead_next;
+  // The 28 comparisons of the registered metrics open the best-state stage, so the add-compare-select stage holds
+  // the recursion alone. Pair (h, l) with h > l is bit h (h - 1) / 2 + l, set when state h has the lower metric.
   logic [27:0] ahead;
 
   for (genvar h = 1; h < 8; h++) begin : g_high
     for (genvar l = 0; l < h; l++) begin : g_low
       logic [9:0] lead;
 
-      assign lead = metric_next[h] - metric_next[l];
-      assign ahead_next[h*(h-1)/2+l] = lead[9];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      path_metric <= '0;
-      word <= '0;
-      ahead <= '0;
-    end else begin
-      path_metric <= metric_next;
-      word <= {difference_next, decision_next};
-      ahead <= ahead_next;
+      assign lead = path_metric[h] - path_metric[l];
+      assign ahead[h*(h-1)/2+l] = lead[9];
     end
   end
 

@@ -70,7 +70,7 @@ module rdch_npbm (
   // PREDICTION TERMS
   // Everything except 32 y is formed one cycle ahead, so the metric stage holds one add tree,
   // the magnitude and the rounding.
-  logic signed [15:0] first [8];
+  logic [7:0][15:0] first;
   logic signed [16:0] second [16];
 
   for (genvar s = 0; s < 8; s++) begin : g_state
@@ -104,7 +104,7 @@ module rdch_npbm (
     logic [16:0] magnitude;
 
     // |v| + 16 is formed as (v xor sign) + 16 + sign, which needs one adder.
-    assign distance = (18'(p0) <<< 5) + (18'(p1) <<< 5) - 18'(first[j>>1]) - 18'(second[j]);
+    assign distance = (18'(p0) <<< 5) + (18'(p1) <<< 5) - 18'($signed(first[j>>1])) - 18'(second[j]);
     assign folded = distance[16:0] ^ {17{distance[17]}};
     assign magnitude = folded + (distance[17] ? 17'd17 : 17'd16);
 

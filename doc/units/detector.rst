@@ -108,7 +108,7 @@ A tie keeps the branch with ``d = 0``.
 In the next cycle the best state is searched among the path metrics just registered.
 State ``a`` is below state ``b`` when ``(pm[a] - pm[b]) mod 1024`` is 512 or more.
 The best state is below every state of lower index and not above any state of higher index, so ties go to the lower index.
-The 28 pairwise comparisons are made on the new metrics in the ACS stage and registered with them.
+The 28 pairwise comparisons are made on the registered metrics at the start of that cycle, which leaves the ACS stage to the recursion.
 The registers loaded at the end of that cycle are ``early_bit``, which is bit 2 of the best state, and ``rel_metric[s] = min(255, (pm[s] - pm[best]) mod 1024)``.
 The backward pass uses ``rel_metric`` as its starting costs.
 
@@ -132,5 +132,6 @@ Stages
 ^^^^^^
 
 The branch-metric stage (a four-input add of ``32 p0``, ``32 p1``, ``first`` and ``second``, the magnitude, the rounding and the saturation) is the ``y`` and branch-metric stage of the timing loop.
-The ACS stage (add, both differences, select, the saturated difference and the 28 comparisons of the new metrics) and the best-state stage (the one-hot best state, the select of its metric and the relative metrics) follow it, one cycle each.
+The ACS stage (add, both differences, select and the saturated difference) and the best-state stage (the 28 comparisons, the one-hot best state, the select of its metric and the relative metrics) follow it, one cycle each.
+The comparisons moved into the best-state stage after run ``signoff-2``: their paths shared the ACS stage's adders and kept the path metrics' own paths at 151 ps or more of slack, which Vt recovery could not take up (stage-slack report of run ``vt-trial``).
 The stage that loads ``error_prev``, ``first`` and ``second`` is feed-forward, off the loop.

@@ -288,6 +288,7 @@ Flow
 Each stage reads the database of the stage before it and writes its own to ``build/flow/results/``, with its log in ``build/flow/logs/`` and its reports in ``build/flow/reports/``.
 ``scripts/run_stage`` hashes the contents of everything a stage reads (its script, ``flow/open_stage.tcl``, the SDC, the input database, and the settings it takes from ``flow/stages.mk``) and skips the stage when the hash equals the one stored beside its output.
 ``flow/open_stage.tcl`` reads the Liberty files of the slow and fast corners (LVT and SLVT, with the SRAMs' typical views at both), the database and the flow SDC, and sets the parasitics, the routing layers and the cells barred from use. Setup is repaired at the slow corner and hold at both.
+The stages after Vt recovery also read the RVT Liberty files, whose names only their commands carry (``RVT_ENV`` in the Makefile), so that no earlier stage can choose an RVT cell.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +325,7 @@ Each stage reads the database of the stage before it and writes its own to ``bui
      - legalization, mirroring, placement and grid checks, timing report
    * - ``4_1_cts``
      - ``flow/cts.tcl``
-     - clock trees, SRAM clock pins on the register tree, delay buffers ahead of early clock gates, SDC read again on the tree
+     - clock trees, SRAM clock pins on the register tree (each on a BUFx12 leaf of its own), delay buffers ahead of early clock gates, SDC read again on the tree
    * - ``4_2_cts_repair``
      - ``flow/cts_repair.tcl``
      - setup repair at the slow corner with a 15 ps margin, hold repair at both corners with a 10 ps margin, legalization
@@ -333,10 +334,13 @@ Each stage reads the database of the stage before it and writes its own to ``bui
      - pin access, global route (overflow stops it), electrical and timing repair on routed estimates with incremental rerouting, antenna repair
    * - ``5_2_detail_route``
      - ``flow/detail_route.tcl``
-     - detailed route on M2 to M7 (M1 inside the cells), antenna check and repair rounds
+     - detailed route on M2 to M7 (M1 inside the cells), antenna check and repair rounds, at 12 threads
+   * - ``5_2_vt_recovery``
+     - ``flow/vt_recovery.tcl``
+     - swaps LVT and SLVT cells to RVT of the same footprint where setup keeps 15 ps and hold 10 ps, on OpenRCX parasitics; no cell or wire moves (method in ``runs/vt_trial.rst``)
    * - ``5_3_fill``
      - ``flow/fill.tcl``
-     - fillers of each threshold's implant
+     - fillers of each threshold's implant, RVT included
    * - ``6_final``
      - ``flow/final.tcl``
      - extraction with the kit's rules, timing at both corners on the extracted parasitics, final database, DEF and netlist
@@ -351,7 +355,13 @@ Timed at 1 GHz from a 400 ps input delay, its 6,400 loads put every register in 
 Synthesis bars the platform's weakest drives (``*x1p*`` and ``*xp*``), the scan flops and clock gates, and ``DFFHQx4``, which has no scan twin.
 The list goes on make's command line, because the platform's configuration overwrites ``DONT_USE_CELLS``.
 The later stages free the scan flops and clock gates for resizing.
-OpenROAD runs with a fixed count of 8 threads in every stage, whatever the machine has.
+OpenROAD runs with a fixed count of threads, whatever the machine has: ``NUM_CORES`` (8 in ``make signoff``) in every stage but detailed routing, which takes ``ROUTE_CORES`` (12).
+Results repeat at a fixed count.
+
+Input ports are repaired for hold against an arrival 20 ps earlier than the specification's budgets (``flow/rdch_flow.sdc``).
+A port's budget counts from the registers' mean clock arrival, and the register that captures a port moves against that mean between the tree's estimate and the routed wires.
+In run ``signoff-2``, ``scan_in[10]`` met hold by 10 ps after the tree's repair and missed it by 4.45 ps at sign-off, with its capturing register 42 ps behind the reference register.
+Sign-off and the views read the budgets of ``constraints/`` unchanged.
 
 Global placement aims at a density of the placer's lower bound plus 20% of the remaining space.
 Its routability-driven mode is off, because on this design it ran 22 rounds without reaching its target, changed the congestion figures by a few percent and took most of the stage's 23 minutes.
@@ -402,13 +412,14 @@ No chain ends on the first stage of a synchronizer or the second stage of a rese
 The links between flops add up to about 11.9 mm.
 
 The RTL ties ``scan_out`` low, so the tie step leaves a tie cell on each port buffer.
-The script removes it and drives the port buffer from the last QN through a BUFx2 beside the last flop.
-Without that buffer the port wire loads a functional output, which took a trial placement from -23.5 ps to -70.1 ps of setup slack (138 of the 152 failing paths started at the last flop of one chain).
+The script removes it and drives the port buffer from the last QN through an AND2 with ``scan_en`` beside the last flop, so that the port stays low in functional mode as the RTL and the testbench have it.
+Run ``signoff-2`` had a BUFx2 there, and every gate-level run on its final netlist failed on the testbench's rule that ``scan_out`` is low.
+Without a gate or buffer the port wire loads a functional output, which took a trial placement from -23.5 ps to -70.1 ps of setup slack (138 of the 152 failing paths started at the last flop of one chain).
 Each ``scan_in`` drives the first SI through a BUFx2 at its pin.
 The scan pins were placed before any chain existed, so the ``scan_in`` pins sit together at x of about 25 to 28 um and the ``scan_out`` pins at about 92 to 95 um, and a port wire can run about 150 um.
 
 ``scripts/check_floorplan`` walks each chain from ``scan_in[i]`` through SI and QN to ``scan_out[i]``.
-Buffers may sit on a link, and an odd number of inverters fails it.
+Buffers may sit on a link, and an odd number of inverters fails it. The AND2 at a chain's end is passed through at A when its B comes from ``scan_en`` through buffers only.
 It also checks that every chain holds flops of one clock, that the chains of a domain differ by one flop at most, that no chain ends on an early synchronizer stage, that every scan flop is on a chain, and that the chain report matches the database.
 
 ``make scan-shift`` runs ``scripts/scan_shift`` on ``build/flow/results/6_final.v``, which shifts a pattern through every chain in Icarus with ``scan_en`` high and both clocks running.
@@ -512,7 +523,7 @@ The banks held to 0 to 80 ps are the following, for both readers where each read
 - the interpolator products and output ``z``
 - every equalizer chain register (taps 1 to ``EQ_TAPS`` - 1, with ``EQ_TAPS`` read from ``rtl/rdch.sv``) and the partial sum
 - the error history, both prediction terms and the branch metrics
-- the path metrics, their pairwise comparisons and the early decision
+- the path metrics and the early decision (whose stage opens with the pairwise comparisons since commit aeab73e)
 - the TED target products and partial error, the proportional and increment terms, the integrator and the phase register
 
 The window (with the input register), the regressor lines, the TED's delayed copies (``p_delay1``, ``g0_product_prev``, ``g0_product_old``, ``g1_product_prev``, ``early_prev``) and the LMS update (``y_sum``, the error candidates and sign, the coefficient stores) are listed with their slack and not judged.
@@ -538,7 +549,7 @@ Utilization is stated two ways:
 - standard cells (ties included, fill, decap and taps left out) over the core area minus the macro outlines
 - standard cells and macros over the core area, which is the floorplan's definition and its 53% target
 
-The SLVT share is the count of cells whose master ends in ``_SL`` over all standard cells except fill, decap, taps and ties.
+The SLVT share is the count of cells whose master ends in ``_SL`` over all standard cells except fill, decap, taps and ties. RVT cells (``_R``, from Vt recovery) are counted in a row of their own.
 
 Loop latency on the netlist
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

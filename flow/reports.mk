@@ -1,5 +1,6 @@
 # PROJECT REPORTS
-# Measured on the routed database and its netlist unless REPORT_DB and REPORT_NETLIST name others
+# Measured on the routed database and its netlist unless REPORT_DB and REPORT_NETLIST name others. scripts/stage_slack
+# finds the RVT Liberty itself, and the others get it from ALL_VT_LIBS_ENV (flow/views.mk).
 REPORT_DB ?= $(RDCH_BUILD)/results/6_final.odb
 REPORT_NETLIST ?= $(RDCH_BUILD)/results/6_final.v
 REPORT_DIR ?= build/reports
@@ -11,13 +12,13 @@ stage-slack:
 	scripts/stage_slack --db $(REPORT_DB) --report $(REPORT_DIR)/stage_slack.txt --threads $(REPORT_THREADS)
 
 clock-report:
-	scripts/clock_report --db $(REPORT_DB) --report $(REPORT_DIR)/clock_report.txt --threads $(REPORT_THREADS)
+	$(ALL_VT_LIBS_ENV) scripts/clock_report --db $(REPORT_DB) --report $(REPORT_DIR)/clock_report.txt --threads $(REPORT_THREADS)
 
 cell-report:
 	scripts/cell_report --db $(REPORT_DB) --report $(REPORT_DIR)/cell_report.txt
 
 latency-netlist:
-	python3 scripts/loop_latency.py --netlist $(REPORT_NETLIST) --report $(REPORT_DIR)/loop_latency.txt
+	$(ALL_VT_LIBS_ENV) python3 scripts/loop_latency.py --netlist $(REPORT_NETLIST) --report $(REPORT_DIR)/loop_latency.txt
 
 # Every report runs, and the target fails at the end if any of them failed
 reports:

@@ -6,16 +6,19 @@ RDCH_VIEWS ?= build/views
 # The kit ships no layout for either SRAM, so both stay empty cells in the GDS and are black boxes at sign-off
 VIEW_BLACK_BOXES = fakeram7_256x32 fakeram7_128x64
 VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(VIEW_BLACK_BOXES),$(PLATFORM_DIR)/lef/$(macro).lef)
-VIEW_CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+VIEW_CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Sessions that time the final database read the RVT Liberty of Vt recovery beside the flow's own
+ALL_VT_LIBS_ENV = RDCH_LIBS="$(RDCH_LIBS) $(RDCH_RVT_LIBS)" RDCH_FAST_LIBS="$(RDCH_FAST_LIBS) $(RDCH_RVT_FAST_LIBS)"
 
 # Runs flow/SCRIPT.tcl in a session of its own unless nothing that it reads has changed. The output named is the last
 # one that the session writes.
 define view_session
 	scripts/run_stage --name views_$(1) --output $(RDCH_VIEWS)/$(2) --log $(RDCH_BUILD)/logs/views_$(1).log \
 	  --inputs flow/$(3).tcl $(RDCH_FINAL).odb $(4) --vars RDCH_LIBS RDCH_FAST_LIBS PLATFORM_DIR \
-	  -- env RDCH_FINAL_DB=$(RDCH_FINAL).odb RDCH_VIEWS=$(RDCH_VIEWS) $(5) $(OPENROAD) flow/$(3).tcl
+	  -- env RDCH_FINAL_DB=$(RDCH_FINAL).odb RDCH_VIEWS=$(RDCH_VIEWS) $(ALL_VT_LIBS_ENV) $(5) $(OPENROAD) flow/$(3).tcl
 endef
 
 .PHONY: gds views

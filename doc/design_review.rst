@@ -28,7 +28,7 @@ First review
      - The centre tap sits at window position offset + 2, so the planned loop count of 14 held only at the newest offset and reached 16 at the oldest.
      - serious
      - The count is taken at the oldest offset. The coefficient table is read from the phase register inside the products stage and the TED is merged with the loop filter, giving 13, 14 and 15.
-     - ``scripts/loop_latency.py`` on the elaborated RTL, against ``LOOP_EDGES_*`` and the model, and its netlist mode (``make latency-netlist``, not yet run on a routed netlist); unit test of the front end
+     - ``scripts/loop_latency.py`` on the elaborated RTL, against ``LOOP_EDGES_*`` and the model, and its netlist mode (``make latency-netlist``, 13, 14 and 15 on the routed netlist of run ``signoff-4``); unit test of the front end
    * - 3
      - A discarded branch on a competitor's own path (difference 1, merging into a competitor with difference 2) gives the opposite bit at cost 3, but per-state minima seeded only at maximum-likelihood states report 40.
      - serious
@@ -73,7 +73,7 @@ First review
      - Stage balance of 0 to 80 ps cannot come from sizing alone, since a register hop has about 870 ps of slack.
      - serious
      - The stages are the banks on the loop and the equalizer data path. Light steps are merged so each stage carries 600 to 900 ps of LVT logic.
-     - ``scripts/stage_slack`` (``make stage-slack``). On the global-route database of run ``signoff-1``, 16 of 41 stages lie outside 0 to 80 ps, and the error history, path metrics and early decision still carry too little logic; not yet run on a routed design
+     - ``scripts/stage_slack`` (``make stage-slack``). On the routed design of run ``signoff-4``, after Vt recovery and with the comparisons moved into the best-state stage, 3 of 40 stages lie over 80 ps: the error history (its worst path is the synchronous reset), the path metrics (97 ps) and the early decision (232 ps)
    * - 12
      - SRAM hold repair and shift-mode hold need about 3,600 buffers against 2,000 planned.
      - moderate

@@ -593,11 +593,10 @@ Make targets
 Not done yet
 ------------
 
-- The stage-slack report finds five stages over 80 ps on the routed design of run ``signoff-2``. The Vt recovery script ``flow/vt_recovery.tcl``, run by hand on the routed database, brings three of them in (``runs/vt_trial.rst``), and is not yet a make stage. The path metrics and the early decision need the RTL or the reset's structure to change.
-- Detailed routing takes about 150 minutes at 8 threads, most of it in the first two passes on M2 end-of-line markers.
-- Run ``signoff-2`` misses hold by 4.45 ps at one scan input and clock slew at TT at one SRAM leaf. The ECO stage that was to mend both on the routed database failed (see ``runs/signoff_2.rst``) and is not part of the flow.
-- The sample-buffer SRAMs' clock pins hang on register leaves, where two of them slow one leaf's clock edge. A leaf of their own per SRAM, built in the tree stage, or a stronger leaf buffer would mend it.
-- ``scan_out`` carries each chain's last QN in functional mode, while the RTL and the testbench hold it at 0 (see ``runs/signoff_2.rst``).
-- The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,965 of them after the tree.
+- Static IR drop reads 4.33% on VDD and 5.73% on VSS in run ``signoff-4``, against 3%. The M8 and M9 pairs repeat every 21.6 um from the core's lower left and leave about 16 um along the north edge and 17 um along the east edge without a top strap, and the SRAMs' M4 bars reach M8 only through the 0.12 um M5 and 32 nm M7 straps. One more pair on each top layer brought a trial to 3.3% and 3.8% (``runs/signoff_4.rst``), so the grid needs denser straps over the macros as well.
+- The stage-slack report finds three stages over 80 ps on the routed design of ``signoff-4``: the error history (whose worst path is the synchronous reset), the path metrics (97 ps) and the early decision (232 ps).
+- The floorplan derives the outline from the synthesized area, so RTL changes after the freeze move it. It should take the frozen outline instead.
+- Detailed routing takes about 100 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
+- The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,977 of them after the tree.
 - Decap cells are not placed, because the fill stage runs after routing.
 - Timing before extraction rests on the flow's parasitic estimates and on the typical-only SRAM views, so its slacks are estimates.

@@ -409,8 +409,10 @@ With the limit phases of the coverage section it catches 29 of 30 and 18 of 20 w
 Mutant 7 is rare even at the weak target.
 Replays of the backward pass with this change, on ACS words of model runs at g0 = g1 = 2 with 7,500 to 9,500 valid bits each, changed 1 to 11 valid bits per run, so a new vector set must be put through the mutant check again before its figures are quoted.
 
-Three survivors are left, and the bars allow for them.
-By the arguments below, none of them changes a port under any input.
+The draw depends on the RTL, and it changed with commit aeab73e, which moved the ACS comparisons and declared ``first`` packed.
+The new draw catches 29 of 30 and 19 of 20.
+Its survivors are 31 and 107, the row-39 load of the old draw's 108, and the old draw's 93 is no longer drawn.
+By the arguments below, none of the three changes a port under any input, and the bars allow for them.
 
 * 31, ``rdch_sector.sv`` line 253, ``~data_flag`` stuck at 1 in ``idle``.
   ``cfg_ok`` could then rise in a cycle with ``data_flag`` high and ``sova_busy`` low.
@@ -424,7 +426,7 @@ By the arguments below, none of them changes a port under any input.
   After it the target, predictors and coefficients stay at zero until a transfer lands, so every branch metric is 0 except branches 0 and 1 for one step, and the path metrics are equal again within three steps.
   The ACS words of those steps are never decided, because a backward pass only uses words at or after the data bits it decides, and the first data bit follows the configuration and a found mark.
   The loops hold while no sector runs.
-* 108, ``rdch_sova_buffer.sv`` line 24, row 39 of buffer 0 also loaded while buffer 1 fills.
+* 108 (107 in the new draw), ``rdch_sova_buffer.sv`` line 24, row 39 of buffer 0 also loaded while buffer 1 fills.
   The extra load comes at pass phase 88 of a period in which buffer 0 is read, after its entries 78 and 79 were read at phases 78 and 79.
   In the next period the fill of buffer 0 rewrites the row at phase 88, before they are read again.
   The same holds for rows 0 to 42 of either buffer, and from row 43 on the extra load comes before the read.

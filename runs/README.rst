@@ -108,6 +108,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - not rerouted
      - 35,543 cells swapped to RVT
      - `vt_trial`_
+   * - ``signoff-4``
+     - aeab73e (the comparisons moved, ``first`` packed), flow of aeab73e and ee18af7, from a clean checkout
+     - ``make signoff``: GDS, views, sign-off, reports
+     - +15.0 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
+     - cells 64,801 (57.1%)
+     - `signoff_4`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -128,6 +138,13 @@ The RTL is frozen at commit 00db2ef with ``EQ_TAPS`` = 8, the RTL of every run f
 Its floorplan at 53% utilization has a core of 177.12 x 110.70 um and a die of 179.28 x 112.86 um (``die_area_um2`` 20,233.54), as ``signoff-2`` reports it.
 A later change to ``rtl/`` names its reason (a report, a review finding or a failing test) in its commit.
 
+Commit aeab73e changed the RTL twice after the freeze, each for a report of ``signoff-2``.
+The rtl check could not pair ``u_npbm.first`` with the netlist, so ``first`` became a packed array.
+The stage-slack report and ``vt-trial`` left the path metrics at 151 ps, because their paths shared the ACS adders with the 28 comparisons, so the comparisons moved into the best-state stage, with the same latency.
+The bench, the unit tests and the mutant check pass on it.
+The floorplan derives the outline from the synthesized area, so the 431 fewer cells moved it to a core of 176.74 x 110.43 um and a die of 178.90 x 112.59 um (20,142.58 um2) in ``signoff-4``.
+The flow should have kept the frozen outline, and this is listed in ``signoff/pending``.
+
 .. _checks: checks.rst
 .. _eq_taps: eq_taps.rst
 .. _place_eq8: place_eq8.rst
@@ -136,3 +153,4 @@ A later change to ``rtl/`` names its reason (a report, a review finding or a fai
 .. _mutants: mutants.rst
 .. _signoff_2: signoff_2.rst
 .. _vt_trial: vt_trial.rst
+.. _signoff_4: signoff_4.rst

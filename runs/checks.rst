@@ -57,6 +57,12 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``flow/vt_recovery.tcl``
      - a development copy that failed to take back swaps of cells with brackets in their names, and an input database that already holds RVT cells
      - FLW-173 (23 faults left after the repair) and FLW-178
+   * - ``scripts/check_floorplan``, chain end gate
+     - a copy of the placed database of ``signoff-4`` with B of ``scan_out3_gate`` moved from ``scan_en`` to another chain's last QN
+     - ``FAIL scan_chains: ... chain 3: scan_out[3] is driven by cell scan_out3_gate (AND2x2_ASAP7_75t_L, B from flop u_rst_clk.rst$_DFF_P_), not by the chain's last flop``
+   * - fill stage with RVT cells
+     - the routed database of ``signoff-2`` after Vt recovery, filled with LVT and SLVT fillers only
+     - DPL-0050 (no fillers for the RVT implant), the stage stops
    * - ``scripts/layout_picture``
      - a missing GDS, and a layer list that matches no entry of the platform's layer properties
      - exit 1 in each

@@ -7,7 +7,7 @@ It is built flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with `EQ_TAPS` = 8.
 
 ![routed rdch](runs/routed.png)
 
-The picture shows M2 to M7 of the routed design of run `signoff-2` (the sample-buffer SRAMs of both readers on the west edge, the traceback SRAMs in the east column, the grid's M7 straps across the core).
+The picture shows M2 to M7 of the routed design of run `signoff-4` (the sample-buffer SRAMs of both readers on the west edge, the traceback SRAMs in the east column, the grid's M7 straps across the core).
 
 ## RTL freeze
 
@@ -20,52 +20,52 @@ The floorplan derives this outline from 53% utilization:
 | die (width x height) | 179.28 x 112.86 um |
 | die_area_um2 | 20,233.54 |
 
-The stage-slack report already asks for changes that the freeze allows: see the open items.
+Commit aeab73e changed the RTL after the freeze, each change for a report of run `signoff-2`: `u_npbm.first` became a packed array (the rtl check could not pair its registers), and the ACS comparisons moved into the best-state stage (the stage-slack report), with the same latency.
+The floorplan derived a slightly smaller outline from the smaller netlist: core 176.74 x 110.43 um, die 178.90 x 112.59 um, `die_area_um2` 20,142.58 (run `signoff-4`). The flow should keep the frozen outline, and this is open.
 
 ## Targets against measured figures
 
-The figures come from run `signoff-2`: `make signoff NUM_CORES=8` from a clean checkout of commit 960b954 (the RTL of 00db2ef), with the crossing entries of 4ffc9ca taken in before its sign-off step. Its verdict is `SIGNOFF FAIL`. The flow of the current commit is that of `signoff-2`. Details are in `runs/signoff_2.rst`.
+The figures come from run `signoff-4`: `make signoff NUM_CORES=8` from a clean checkout of commit aeab73e, with commit ee18af7 (fill, views, reports and the chain check, no input of an earlier stage) taken in while it routed, and the sign-off step run again after commit bd820ff had removed the pending rows that no longer failed. Its verdict is `SIGNOFF FAIL` on static IR drop alone. The flow and RTL of the current commit are those of `signoff-4`. Details are in `runs/signoff_4.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 | `signoff-2` |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff-2` |
-| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 90.0% | `signoff-2` |
-| timing loop, sample to phase update | at most 15 edges | 13 / 14 / 15 at the newest, middle and oldest offset, on the routed netlist | `signoff-2`, `scripts/loop_latency.py` |
-| cells (synthesized, without buffers and ties) | about 48,000 | 54,528 at `EQ_TAPS` = 8 (64,285 placed with buffers, hold buffers and the tree) | `signoff-2` |
-| utilization at the floorplan | 53% | 52.9% (56.8% routed) | `signoff-2` |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +19.0 ps (TT +237.9, FF +283.5), extracted | `signoff-2` |
-| hold at SS, TT and FF | slack at least 0 | -4.45 ps at SS on one endpoint (`scan_in[10]`), TT +0.42, FF +0.55 | `signoff-2` |
-| clock slew at TT | at most 60 ps | 83.2 ps at 16 pins of one SRAM leaf | `signoff-2` |
-| clock skew, latency at SS | sign-off's limits | 62.6 ps, 317 ps | `signoff-2` |
-| global route overflow | none | none | `signoff-2` |
-| detailed route, DRC, LVS | no violation | 0 router markers, 0 DRC violations, LVS passes | `signoff-2` |
-| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 5 of 41 outside, 19.2 to 358.4 ps | `signoff-2`, `scripts/stage_slack` |
-| SLVT share | at most 32% | 7.7% of logic cells | `signoff-2`, `scripts/cell_report` |
-| scan chains | 16, balanced, one clock each, shift passes | 13 on clk of 417 to 418 flops, 3 on pclk of 314 to 315; shift passes through all 16 on `6_final.v` | `signoff-2`, `scripts/scan_shift` |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `signoff-2` (RTL); the netlist level, stopped there to start `signoff-3`, was run again alone on the same `1_synth.v` (85 s) |
-| static IR drop and power | sign-off's limits | not run: the workload fails on the final netlist (below) | `signoff-2` |
+| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 | `signoff-4` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff-4` |
+| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 95.0% | `signoff-4` |
+| timing loop, sample to phase update | at most 15 edges | 13 / 14 / 15 at the newest, middle and oldest offset, on the routed netlist | `signoff-4`, `scripts/loop_latency.py` |
+| cells (synthesized, without buffers and ties) | about 48,000 | 54,097 at `EQ_TAPS` = 8 (64,801 placed with buffers, hold buffers and the tree) | `signoff-4` |
+| utilization at the floorplan | 53% | 52.8% (57.1% routed) | `signoff-4` |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +15.0 ps (TT +205.1, FF +266.8), extracted | `signoff-4` |
+| hold at SS, TT and FF | slack at least 0 | SS +17.3, TT +13.4, FF +6.5 ps | `signoff-4` |
+| clock slew at TT | at most 60 ps | 20.5 ps | `signoff-4` |
+| clock skew, latency at SS | sign-off's limits | 47.4 ps, 343 ps | `signoff-4` |
+| global route overflow | none | none | `signoff-4` |
+| detailed route, DRC, LVS | no violation | 0 router markers, 0 DRC violations, LVS passes | `signoff-4` |
+| power at TT on the workload | | 66.7 mW (SRAMs 44.0 mW, leakage 1.0 mW) | `signoff-4` |
+| static IR drop | at most 3% per rail | 4.33% on VDD, 5.73% on VSS, at the SOVA SRAMs | `signoff-4` |
+| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 3 of 40 outside: error history 225.6, path metrics 97.4, early decision 231.7 ps; the others 15.0 to 29.8 ps | `signoff-4`, `scripts/stage_slack` |
+| SLVT share | at most 32% | 4.4% of logic cells (LVT 40.5%, RVT 55.2% after Vt recovery) | `signoff-4`, `scripts/cell_report` |
+| scan chains | 16, balanced, one clock each, shift passes | 13 on clk of 415 to 416 flops, 3 on pclk of 314 to 315; shift passes through all 16 on `6_final.v` | `signoff-4`, `scripts/scan_shift` |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `signoff-4` |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface and review table in `doc/`, with the Python model in `model/` bit-exact with the RTL at every port in every cycle.
-- Full RTL of every unit in `rtl/`, each with a unit test against its model in `tests/unit/`. The RTL is frozen.
+- Full RTL of every unit in `rtl/`, each with a unit test against its model in `tests/unit/`. The RTL is frozen, with the two changes of aeab73e named above.
 - The top-level testbench `tb/rdch_tb.sv`: eleven runs generated by `model/generate.py` into `tests/cases/`.
 - Constraints for modes `func` and `shift`, with the scan ports timed by the clock of their chain, and crossing entries for both handshakes, both resets and the held words.
-- The flow from synthesis to GDS: floorplan, macros, pins, M7 reservation, power grid to M9, taps, scan flop swap, sixteen scan chains stitched by location, clock trees on M5 wire RC, setup and hold repair at both corners, global route, detailed route, fill, extraction, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC by mode.
-- One `make signoff` run from a clean checkout (`signoff-2`), with routing, DRC, LVS, equivalence, crossings, setup at every corner and the electrical checks passing.
-- The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and SLVT share, loop count on the netlist.
+- The flow from synthesis to GDS: floorplan, macros, pins, M7 reservation, power grid to M9, taps, scan flop swap, sixteen scan chains stitched by location and gated by `scan_en` at their ends, clock trees on M5 wire RC with a leaf of its own for each SRAM, setup and hold repair at both corners, global route, detailed route, Vt recovery on the routed database, fill, extraction, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC by mode.
+- Run `signoff-4` from a clean checkout: every sign-off check passes except static IR drop, and its figures are recorded in `runs/signoff.csv`.
+- The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and Vt shares, loop count on the netlist.
 
 Open (each also in `signoff/pending`):
-- Hold at SS misses by 4.45 ps on one scan input, and the clock slew at TT is 83 ps at one SRAM leaf. A first ECO stage for both on the routed database (`signoff-3`) failed, because the extraction that it ran in the same session dropped the router's patch wires before it routed again. A second attempt by hand, with the extraction in a session of its own, reroutes without that flood of markers, but its first pass takes about 40 minutes over the whole die and had not finished at this commit. The ECO is not part of the flow yet. The Vt recovery trial below also clears the hold miss.
-- The gate-level runs fail on the final netlist, and so power and IR drop could not run: the testbench holds `scan_out` at 0, as the RTL drives it, while the stitched netlist drives each chain's last flop there in functional mode. Gating `scan_out` with `scan_en` at the chain ends would make the netlist match the RTL in functional mode.
-- The `rtl` check finds 28 registers of `u_npbm.first` that differ from the RTL and 16 netlist bits without a partner, although the synthesized and final netlists are equivalent and the synthesized netlist passes every bench run. Not yet diagnosed.
-- `runs/signoff.csv` is not written yet (`signoff run --record`), so the record check fails.
-- Stage balance: 5 of 41 stages lie over 80 ps on the routed design. `flow/vt_recovery.tcl`, run by hand on the routed database (`runs/vt_trial.rst`), swaps 35,543 cells to RVT, cuts standard-cell leakage at SS by 41%, clears the hold miss, and brings three of the five in. Path metrics (151 ps) and the early decision (226 ps) stay over, and need the RTL or the reset's structure to change. The script is not yet a make stage: every later session must read the RVT views first.
-- Detailed routing takes about 150 minutes at 8 threads.
-- Cell count 54,528 at `EQ_TAPS` = 8 against about 48,000.
-- One surviving mutant in the backward pass' margin that shows only in about 1 bit in 1,000 to 10,000, and three argued unreachable (see `doc/verification.rst`).
+- Static IR drop is 4.33% on VDD and 5.73% on VSS against 3%, at the SOVA SRAMs of the east column. The grid's M8 and M9 pairs leave about 16 um along the north edge and 17 um along the east edge without a top strap, and the SRAMs' M4 bars reach M8 only through thin M5 and M7 straps. A trial with one more pair on each top layer still read 3.3% and 3.8%, so `flow/pdn.tcl` needs the edge pairs and denser straps over the macros, and then a full run.
+- Stage balance: 3 of 40 stages lie over 80 ps. The error history registers the error only, and its worst path is the synchronous reset. The path metrics are 17 ps over. The early decision's stage (comparisons, best state and its bit) is 232 ps short of the period. Moving work between these stages would change the loop count or the detector's latency.
+- The outline moved by 0.4% with the RTL changes after the freeze, because the floorplan derives it from the synthesized area.
+- Cell count 54,097 at `EQ_TAPS` = 8 against about 48,000.
+- Detailed routing takes about 100 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
+- Two survivors in the mutant draw, both argued unreachable (see `doc/verification.rst`).
 - The sync run's own check in the generator finds one false mark on plain data, because a 32-position correlator sits only about three standard deviations above random data.
 - The front end's model shows two limits of the timing loop: a 0.4-sample phase step in the weak direction slips one bit, and acquisition can settle 0.65 sample off the window centre, so the specification states a residual frequency error of 20 ppm over the 40,000-cycle gate.
 - Only reader 1 lagging by 0.3 T is tested; a lead and the limits of the readers' alignment are not.

@@ -102,7 +102,12 @@ IR drop is the one real miss:
          fail drop/VDD: 4.332 % (at most 3), 30.3 mV at u_sova.bank2.u_macro (169.442, 100.704)
          fail drop/VSS: 5.7254 % (at most 3), 40.1 mV at u_sova.bank2.u_macro (169.442, 100.32)
 
-The rows were removed (commit bd820ff) and ``signoff run --record`` was run again in the same clone.
+The rows were removed (commit bd820ff) and ``signoff run --record`` was run again in the same clone, with the same figures::
+
+   OPEN  ir           0 of 2 items passed, 1137 s
+   SIGNOFF OPEN rdch (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup, hold and clock slew pass at every corner in both modes, and so do the gate-level runs, power, the rtl check, DRC, LVS, routing, crossings, the constraints and the mutant and coverage checks.
 
 .. list-table::
    :header-rows: 1

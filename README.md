@@ -25,7 +25,7 @@ The floorplan derived a slightly smaller outline from the smaller netlist: core 
 
 ## Targets against measured figures
 
-The figures come from run `signoff-4`: `make signoff NUM_CORES=8` from a clean checkout of commit aeab73e, with commit ee18af7 (fill, views, reports and the chain check, no input of an earlier stage) taken in while it routed, and the sign-off step run again after commit bd820ff had removed the pending rows that no longer failed. Its verdict is `SIGNOFF FAIL` on static IR drop alone. The flow and RTL of the current commit are those of `signoff-4`. Details are in `runs/signoff_4.rst`.
+The figures come from run `signoff-4`: `make signoff NUM_CORES=8` from a clean checkout of commit aeab73e, with commit ee18af7 (fill, views, reports and the chain check, no input of an earlier stage) taken in while it routed, and the sign-off step run again after commit bd820ff had removed the pending rows that no longer failed. Its verdict is `SIGNOFF OPEN rdch (not signed off): 26 passed; open: ir`, so static IR drop is the one check that is not met. The flow and RTL of the current commit are those of `signoff-4`. Details are in `runs/signoff_4.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|

@@ -10,7 +10,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/rdch/base
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = $(RDCH_SDC) constraints/rdch_func.sdc constraints/rdch_common.sdc /opt/signoff/sdc.tcl
 OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
-STAGE_VARS = RDCH_LIBS RDCH_FAST_LIBS RDCH_SDC RDCH_DONT_USE RDCH_UTILIZATION RDCH_ASPECT RDCH_CORE_MARGIN RDCH_MACRO_HALO \
+STAGE_VARS = RDCH_LIBS RDCH_FAST_LIBS RDCH_SDC RDCH_DONT_USE RDCH_UTILIZATION RDCH_ASPECT RDCH_CORE_MARGIN RDCH_DIE_WIDTH RDCH_DIE_HEIGHT RDCH_MACRO_HALO \
   RDCH_PIN_CHANNEL RDCH_DENSITY_MARGIN RDCH_MIN_ROUTING_LAYER RDCH_MAX_ROUTING_LAYER RDCH_HOLD_MARGIN RDCH_SETUP_MARGIN
 
 # Detailed routing is most of the run and scales with threads, so it takes more of them, pinned as for the rest

@@ -51,8 +51,24 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_target / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
 set margin $::env(RDCH_CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set derived_width [expr {$core_width + 2 * $margin}]
+set derived_height [expr {$core_height + 2 * $margin}]
+
+# The frozen outline stands in for the derived one. Its core must fall on the site and row grid.
+set die_width $::env(RDCH_DIE_WIDTH)
+set die_height $::env(RDCH_DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {length step what} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+  set steps [expr {$length / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    utl::error FLW 112 "The frozen outline gives a $what of $length um, which is not a whole number of ${step} um steps"
+  }
+}
+if {$core_width * $core_height < $core_target * 0.95} {
+  utl::error FLW 113 "The frozen outline's core ([format %.1f [expr {$core_width * $core_height}]] um2) is more than 5%\
+    short of the [format %.1f $core_target] um2 that the set utilization needs"
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -65,8 +81,9 @@ puts $report [format "standard cells       %10.1f um2" $cell_area]
 puts $report [format "macros               %10.1f um2" $macro_area]
 puts $report [format "utilization target   %10.3f" $utilization]
 puts $report [format "core target          %10.1f um2" $core_target]
+puts $report [format "die at target        %10.3f x %.3f um" $derived_width $derived_height]
 puts $report [format "core                 %10.3f x %.3f um" $core_width $core_height]
-puts $report [format "die                  %10.3f x %.3f um" $die_width $die_height]
+puts $report [format "die (frozen)         %10.3f x %.3f um" $die_width $die_height]
 puts $report [format "utilization          %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "aspect               %10.3f" [expr {$core_width / $core_height}]]
 close $report

@@ -32,8 +32,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 5.376 -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+# M8 and M9 carry nothing but the grid. M8 at the pitch of M6 keeps each 32 nm M7 strap's run to an M8 strap under
+# 2.7 um, and the M9 pairs span the core from edge to edge (the first and last pairs about 5 um from its sides).
+# With 21.6 um pitches for both, the last pairs ended 16 um short of the north edge and 17 um short of the east edge,
+# and run signoff-4 read 4.3% (VDD) and 5.7% (VSS) of drop at the SRAMs of the east column.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -44,9 +48,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# The SRAM supply pins are M4 bars across the whole macro, which the core grid's M5 straps cross
+# The SRAM supply pins are M4 bars across the whole macro. Each SRAM draws 3 to 4 mW from a small area, so the grid
+# over it takes M5 and M6 straps denser than the core grid (M5 at 2.16 um, M6 at 2.7 um), inside the macro's
+# outline, where no cell sits.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2 2 2 2} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 

@@ -22,6 +22,11 @@ export RDCH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 export RDCH_UTILIZATION = 0.53
 export RDCH_ASPECT = 1.6
 export RDCH_CORE_MARGIN = 1.08
+# The outline frozen with the RTL: the die that the floorplan derived at 53% from the netlist of the freeze (EQ_TAPS =
+# 8, run signoff-2). The floorplan keeps it, so that later netlists do not move it, and reports the outline that 53%
+# would give the netlist at hand beside it.
+export RDCH_DIE_WIDTH = 179.28
+export RDCH_DIE_HEIGHT = 112.86
 
 # MACROS
 export RDCH_MACRO_HALO = 2

@@ -12,7 +12,7 @@ Outline
 ^^^^^^^
 
 The core is a 1.6:1 rectangle at 53% utilization, where utilization counts standard cells and macros over the core.
-The floorplan stage derives it from the netlist it reads, after the flops have been swapped for scan flops (see `Scan`_), so the figure is the one that the placed design starts from:
+The outline was derived from the netlist of the RTL freeze, after the flops had been swapped for scan flops (see `Scan`_), so the figure is the one that the placed design starts from:
 
 .. math::
 
@@ -21,10 +21,12 @@ The floorplan stage derives it from the netlist it reads, after the flops have b
 
 :math:`H` is rounded up to whole rows (0.27 um) and :math:`W` to whole sites (0.054 um).
 The die adds a margin of 1.08 um (four rows) on every side, which leaves room for the pins outside the rows.
-The stage writes the figures to ``build/flow/reports/2_1_floorplan.rpt``.
-The outline is fixed at RTL freeze, and ``EQ_TAPS`` changes it through the cell area alone.
+The outline is frozen with the RTL: ``RDCH_DIE_WIDTH`` and ``RDCH_DIE_HEIGHT`` in ``flow/stages.mk`` hold the die of the freeze, and the floorplan stage builds that die, whatever netlist it reads.
+It still derives the outline that 53% would give the netlist at hand and writes both, with the utilization that the frozen core gives, to ``build/flow/reports/2_1_floorplan.rpt``.
+It stops if the frozen core is not a whole number of sites and rows (seen failing on a die width of 179.30 um), or if it is more than 5% short of the core that 53% needs (seen failing on a die width of 110.16 um).
+Before the outline was frozen in the flow, the RTL changes after the freeze had moved it to 178.90 x 112.59 um in run ``signoff-4``.
 
-For the RTL as synthesized at ``EQ_TAPS`` = 8:
+For the RTL as synthesized at ``EQ_TAPS`` = 8 at the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -149,12 +151,12 @@ Power grid
    * - M5
      - vertical
      - 0.12 um
-     - 5.4 um
-     - straps, also across the macros, whose supply pins are M4 bars
+     - 5.4 um; 2.16 um over the macros
+     - straps; over the macros they cross the SRAMs' supply pins, which are M4 bars
    * - M6
      - horizontal
      - 0.288 um
-     - 5.4 um
+     - 5.4 um; 2.7 um over the macros
      - straps
    * - M7
      - vertical
@@ -164,17 +166,19 @@ Power grid
    * - M8
      - horizontal
      - 1.6 um
-     - 21.6 um
-     - straps
+     - 5.4 um
+     - straps, 1.1 um apart within a pair
    * - M9
      - vertical
      - 1.6 um
-     - 21.6 um
-     - straps, written as the block's supply pins
+     - 10.8 um
+     - straps, written as the block's supply pins; the first pair 4.7 um from the core's west side and the last about 5 um from its east side
 
 The M7 straps are one track wide because the layer allows only the widths of its width table, and the narrowest one above a single track (0.16 um) would touch a reserved track.
 Their pitch is 28 groups of three tracks, so every strap stays on free tracks.
 They carry current only across the short distance between M6 and M8, and the straps of M8 and M9 spread it.
+Each 32 nm M7 strap has 12.5 ohm/um at sign-off's sheet resistance, so M8 takes the pitch of M6, which keeps every run along M7 to an M8 strap under 2.7 um.
+The straps over the macros belong to a macro grid that covers each SRAM's outline, inside its 2 um halo, so they never meet the core grid's straps, which stop at the halo.
 
 Two rules of the kit are met by setting the via pitch:
 
@@ -183,8 +187,40 @@ Two rules of the kit are met by setting the via pitch:
 
 The platform gives M8 and M9 no resistance, which stops any drop analysis. Every stage therefore sets 8.4e-3 and 8.9e-3 (the extraction rules' figures) for them.
 
-Static drop has not been analysed yet.
-The budget is 3% per rail, with 3 mW for each 256x32 and 4 mW for each 128x64.
+The budget for static drop is 3% per rail, with 3 mW for each 256x32 and 4 mW for each 128x64, fed from the M9 straps.
+Run ``signoff-4`` had M8 and M9 at a 21.6 um pitch, repeated from the core's lower left, so the last M8 pair ended 16 um short of the north edge and the last M9 pair 17 um short of the east edge, and the SRAMs of the east column drew their 4 mW each through M5 and M7 straps: it read 4.33% on VDD and 5.73% on VSS at ``u_sova.bank2``.
+In run ``grid-trial`` (see ``runs/``) the grid was then tried on a copy of that run's final database (signal wires removed, grid rebuilt by pdngen, sign-off's drop script with the same instance powers and the new M9 straps as sources); that procedure gave back the run's 4.33% and 5.73% on the old grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial grid
+     - VDD
+     - VSS
+   * - grid of ``signoff-4``
+     - 4.33%
+     - 5.73%
+   * - M8 and M9 pairs at 10.8 um
+     - 1.68%
+     - 2.28%
+   * - M8 (1.0 um straps) at 5.4 um, M9 at 10.8 um
+     - 2.25%
+     - 1.17%
+   * - M8 and M9 (1.0 um straps) at 5.4 um
+     - 2.23%
+     - 1.12%
+   * - M8 and M9 at 10.8 um, M5 at 1.08 um and M6 at 2.7 um over the macros
+     - 1.46%
+     - 1.80%
+   * - M8 (1.6 um) at 5.4 um, M9 at 10.8 um, M5 at 1.08 um and M6 at 2.7 um over the macros
+     - 0.86%
+     - 1.06%
+   * - the same with M5 at 2.16 um over the macros (the grid of ``flow/pdn.tcl``)
+     - 0.95%
+     - 1.13%
+
+The worst node stayed on a 128x64 SRAM in every trial, so the grid over the macros matters as much as the top straps.
+The grid in ``flow/pdn.tcl`` takes the last line, which leaves more M5 tracks over the macros than 1.08 um does for less than 0.1 point more drop.
 
 Clocking
 --------

@@ -154,7 +154,7 @@ The front-end model keeps lock over 40,000 cycles at 30 ppm from a start at the 
 Floorplan and clocking
 ----------------------
 
-The die is a 1.6:1 rectangle whose core holds the cells and macros at 53% utilization, derived by the floorplan stage from the synthesized area.
+The die is a 1.6:1 rectangle whose core held the cells and macros of the RTL freeze at 53% utilization; the floorplan keeps that outline (179.28 x 112.86 um).
 Reader 0's two sample banks sit in the north-west corner and reader 1's in the south-west, with their pins facing east, and the ``afe_`` pins lie between them on the west edge.
 The front ends sit east of the banks, then the equalizer across the full height, then branch metrics and ACS.
 The three traceback banks form a column at the east edge with their pins facing west, next to the ``dec_`` pins.

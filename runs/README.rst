@@ -118,6 +118,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - 0
      - cells 64,801 (57.1%)
      - `signoff_4`_
+   * - ``grid-trial``
+     - aeab73e, final database of ``signoff-4``, grid rebuilt by hand
+     - static drop with sign-off's drop script, nine grids
+     -
+     -
+     -
+     -
+     -
+     - drop 0.95% (VDD), 1.13% (VSS) on the grid kept
+     - `grid_trial`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -143,7 +153,7 @@ The rtl check could not pair ``u_npbm.first`` with the netlist, so ``first`` bec
 The stage-slack report and ``vt-trial`` left the path metrics at 151 ps, because their paths shared the ACS adders with the 28 comparisons, so the comparisons moved into the best-state stage, with the same latency.
 The bench, the unit tests and the mutant check pass on it.
 The floorplan derives the outline from the synthesized area, so the 431 fewer cells moved it to a core of 176.74 x 110.43 um and a die of 178.90 x 112.59 um (20,142.58 um2) in ``signoff-4``.
-The flow should have kept the frozen outline, and this is listed in ``signoff/pending``.
+The flow should have kept the frozen outline. From commit 18c3424 on, the floorplan builds the frozen die of 179.28 x 112.86 um whatever the netlist, and reports the outline that 53% would give beside it.
 
 .. _checks: checks.rst
 .. _eq_taps: eq_taps.rst
@@ -154,3 +164,4 @@ The flow should have kept the frozen outline, and this is listed in ``signoff/pe
 .. _signoff_2: signoff_2.rst
 .. _vt_trial: vt_trial.rst
 .. _signoff_4: signoff_4.rst
+.. _grid_trial: grid_trial.rst

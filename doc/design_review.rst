@@ -73,7 +73,7 @@ First review
      - Stage balance of 0 to 80 ps cannot come from sizing alone, since a register hop has about 870 ps of slack.
      - serious
      - The stages are the banks on the loop and the equalizer data path. Light steps are merged so each stage carries 600 to 900 ps of LVT logic.
-     - ``scripts/stage_slack`` (``make stage-slack``). On the routed design of run ``signoff-4``, after Vt recovery and with the comparisons moved into the best-state stage, 3 of 40 stages lie over 80 ps: the error history (its worst path is the synchronous reset), the path metrics (97 ps) and the early decision (232 ps)
+     - ``scripts/stage_slack`` (``make stage-slack``). On the routed design of run ``signoff-5``, after Vt recovery and with the comparisons moved into the best-state stage, 2 of 40 stages lie over 80 ps: the error history (236 ps) and the early decision (222 ps); the path metrics read 78.9 ps
    * - 12
      - SRAM hold repair and shift-mode hold need about 3,600 buffers against 2,000 planned.
      - moderate

@@ -219,7 +219,12 @@ In run ``grid-trial`` (see ``runs/``) the grid was then tried on a copy of that 
      - 0.95%
      - 1.13%
 
-The worst node stayed on a 128x64 SRAM in every trial, so the grid over the macros matters as much as the top straps.
+The worst node stayed on a 128x64 SRAM in the trials where it was looked at, so the grid over the macros matters as much as the top straps.
+Run ``signoff-5`` read 0.87% on VDD and 1.14% on VSS on this grid, at ``u_sova.bank2`` and ``u_sova.bank1``.
+
+pdngen trims each M7 strap to the last strap that it joins, and the M7-M8 arrays carry no M7 of their own beyond their cuts.
+With M8 at 5.4 um, the last M8 pair does not fit under the north edge and its VSS strap stands alone, so the VSS straps of M7 end on its top edge, 4 nm past the top cut, where the rules want 11 nm.
+Stage ``5_2_via_repair`` shortens those arrays by one row on the routed database (29 in ``signoff-5``).
 The grid in ``flow/pdn.tcl`` takes the last line, which leaves more M5 tracks over the macros than 1.08 um does for less than 0.1 point more drop.
 
 Clocking
@@ -374,6 +379,9 @@ The stages after Vt recovery also read the RVT Liberty files, whose names only t
    * - ``5_2_vt_recovery``
      - ``flow/vt_recovery.tcl``
      - swaps LVT and SLVT cells to RVT of the same footprint where setup keeps 15 ps and hold 10 ps, on OpenRCX parasitics; no cell or wire moves (method in ``runs/vt_trial.rst``)
+   * - ``5_2_via_repair``
+     - ``flow/via_repair.tcl``
+     - M7-M8 supply arrays whose end cut lacks 11 nm of M7 at a strap's end replaced by arrays one row shorter, then every array checked again (run ``signoff-5``)
    * - ``5_3_fill``
      - ``flow/fill.tcl``
      - fillers of each threshold's implant, RVT included
@@ -629,10 +637,9 @@ Make targets
 Not done yet
 ------------
 
-- Static IR drop reads 4.33% on VDD and 5.73% on VSS in run ``signoff-4``, against 3%. The M8 and M9 pairs repeat every 21.6 um from the core's lower left and leave about 16 um along the north edge and 17 um along the east edge without a top strap, and the SRAMs' M4 bars reach M8 only through the 0.12 um M5 and 32 nm M7 straps. One more pair on each top layer brought a trial to 3.3% and 3.8% (``runs/signoff_4.rst``), so the grid needs denser straps over the macros as well.
-- The stage-slack report finds three stages over 80 ps on the routed design of ``signoff-4``: the error history (whose worst path is the synchronous reset), the path metrics (97 ps) and the early decision (232 ps).
-- The floorplan derives the outline from the synthesized area, so RTL changes after the freeze move it. It should take the frozen outline instead.
+- The stage-slack report finds two stages over 80 ps on the routed design of ``signoff-5``: the error history (236 ps) and the early decision (222 ps). The path metrics came to 78.9 ps.
+- pdngen's trimming of the M7 straps is mended by the via repair stage after routing rather than avoided in ``flow/pdn.tcl``.
 - Detailed routing takes about 100 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
-- The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,977 of them after the tree.
+- The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,757 of them after the tree in ``signoff-5``.
 - Decap cells are not placed, because the fill stage runs after routing.
 - Timing before extraction rests on the flow's parasitic estimates and on the typical-only SRAM views, so its slacks are estimates.

@@ -128,6 +128,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      -
      - drop 0.95% (VDD), 1.13% (VSS) on the grid kept
      - `grid_trial`_
+   * - ``signoff-5``
+     - aeab73e, flow of d4e763a (new grid, frozen outline) and 6a867b7 (via repair), from a clean checkout
+     - ``make signoff``: GDS, views, sign-off (SIGNOFF PASS), reports
+     - +15.1 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - cells 64,517 (56.7%), die 179.28 x 112.86 um
+     - `signoff_5`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -165,3 +175,4 @@ The flow should have kept the frozen outline. From commit 18c3424 on, the floorp
 .. _vt_trial: vt_trial.rst
 .. _signoff_4: signoff_4.rst
 .. _grid_trial: grid_trial.rst
+.. _signoff_5: signoff_5.rst

@@ -66,6 +66,12 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``scripts/layout_picture``
      - a missing GDS, and a layer list that matches no entry of the platform's layer properties
      - exit 1 in each
+   * - ``flow/floorplan.tcl``, frozen outline
+     - ``RDCH_DIE_WIDTH`` of 179.30 um (core off the site grid), and of 110.16 um (core 39% short of 53%), on the synthesized netlist of ``signoff-4``
+     - FLW-0112 and FLW-0113, the stage stops
+   * - ``flow/via_repair.tcl``
+     - the stage with its replacement left out, on the Vt-recovered database of ``signoff-5``
+     - ``FLW-0123 29 M7-M8 arrays have a cut less than 11 nm from an M7 strap's end``, the stage stops
    * - testbench
      - a flipped expected bit, a short vector file, a missing run folder, an RTL copy with ``dec_rel[5]`` inverted or ``apb_pslverr`` forced high, a short watchdog
      - BENCH FAIL in each

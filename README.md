@@ -7,12 +7,12 @@ It is built flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with `EQ_TAPS` = 8.
 
 ![routed rdch](runs/routed.png)
 
-The picture shows M2 to M7 of the routed design of run `signoff-4` (the sample-buffer SRAMs of both readers on the west edge, the traceback SRAMs in the east column, the grid's M7 straps across the core).
+The picture shows M2 to M7 of the routed design of run `signoff-5` (the sample-buffer SRAMs of both readers on the west edge, the traceback SRAMs in the east column, the grid's M5 and M6 straps across the core and denser over the SRAMs).
 
 ## RTL freeze
 
 The RTL is frozen at commit 00db2ef, at `EQ_TAPS` = 8. Any later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit.
-The floorplan derives this outline from 53% utilization:
+The floorplan derived this outline from 53% utilization at the freeze, and keeps it since commit 18c3424 (`RDCH_DIE_WIDTH` and `RDCH_DIE_HEIGHT` in `flow/stages.mk`):
 
 | figure | value |
 |---|---|
@@ -21,32 +21,32 @@ The floorplan derives this outline from 53% utilization:
 | die_area_um2 | 20,233.54 |
 
 Commit aeab73e changed the RTL after the freeze, each change for a report of run `signoff-2`: `u_npbm.first` became a packed array (the rtl check could not pair its registers), and the ACS comparisons moved into the best-state stage (the stage-slack report), with the same latency.
-The floorplan derived a slightly smaller outline from the smaller netlist: core 176.74 x 110.43 um, die 178.90 x 112.59 um, `die_area_um2` 20,142.58 (run `signoff-4`). The flow should keep the frozen outline, and this is open.
+Before the outline was frozen in the flow, the floorplan derived a slightly smaller outline from the smaller netlist in run `signoff-4` (die 178.90 x 112.59 um). Run `signoff-5` builds the frozen die, at 52.6% utilization for this netlist.
 
 ## Targets against measured figures
 
-The figures come from run `signoff-4`: `make signoff NUM_CORES=8` from a clean checkout of commit aeab73e, with commit ee18af7 (fill, views, reports and the chain check, no input of an earlier stage) taken in while it routed, and the sign-off step run again after commit bd820ff had removed the pending rows that no longer failed. Its verdict is `SIGNOFF OPEN rdch (not signed off): 26 passed; open: ir`, so static IR drop is the one check that is not met. The flow and RTL of the current commit are those of `signoff-4`. Details are in `runs/signoff_4.rst`.
+The figures come from run `signoff-5`: `make signoff NUM_CORES=8` from a clean checkout of commit d4e763a (new power grid, frozen outline), whose first sign-off failed on four V7 enclosure markers; commit 6a867b7 added the via repair stage, and `make signoff` ran again in the same clone from Vt recovery on. Its verdict is `SIGNOFF PASS rdch: 27 passed`. The RTL is that of aeab73e, and the flow that of 6a867b7, as at the current commit. Details are in `runs/signoff_5.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 | `signoff-4` |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff-4` |
-| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 95.0% | `signoff-4` |
-| timing loop, sample to phase update | at most 15 edges | 13 / 14 / 15 at the newest, middle and oldest offset, on the routed netlist | `signoff-4`, `scripts/loop_latency.py` |
-| cells (synthesized, without buffers and ties) | about 48,000 | 54,097 at `EQ_TAPS` = 8 (64,801 placed with buffers, hold buffers and the tree) | `signoff-4` |
-| utilization at the floorplan | 53% | 52.8% (57.1% routed) | `signoff-4` |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +15.0 ps (TT +205.1, FF +266.8), extracted | `signoff-4` |
-| hold at SS, TT and FF | slack at least 0 | SS +17.3, TT +13.4, FF +6.5 ps | `signoff-4` |
-| clock slew at TT | at most 60 ps | 20.5 ps | `signoff-4` |
-| clock skew, latency at SS | sign-off's limits | 47.4 ps, 343 ps | `signoff-4` |
-| global route overflow | none | none | `signoff-4` |
-| detailed route, DRC, LVS | no violation | 0 router markers, 0 DRC violations, LVS passes | `signoff-4` |
-| power at TT on the workload | | 66.7 mW (SRAMs 44.0 mW, leakage 1.0 mW) | `signoff-4` |
-| static IR drop | at most 3% per rail | 4.33% on VDD, 5.73% on VSS, at the SOVA SRAMs | `signoff-4` |
-| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 3 of 40 outside: error history 225.6, path metrics 97.4, early decision 231.7 ps; the others 15.0 to 29.8 ps | `signoff-4`, `scripts/stage_slack` |
-| SLVT share | at most 32% | 4.4% of logic cells (LVT 40.5%, RVT 55.2% after Vt recovery) | `signoff-4`, `scripts/cell_report` |
-| scan chains | 16, balanced, one clock each, shift passes | 13 on clk of 415 to 416 flops, 3 on pclk of 314 to 315; shift passes through all 16 on `6_final.v` | `signoff-4`, `scripts/scan_shift` |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `signoff-4` |
+| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 | `signoff-5` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff-5` |
+| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 95.0% | `signoff-5` |
+| timing loop, sample to phase update | at most 15 edges | 13 / 14 / 15 at the newest, middle and oldest offset, on the routed netlist | `signoff-5`, `scripts/loop_latency.py` |
+| cells (synthesized, without buffers and ties) | about 48,000 | 54,097 at `EQ_TAPS` = 8 (64,517 placed with buffers, hold buffers and the tree) | `signoff-5` |
+| utilization at the floorplan | 53% | 52.6% in the frozen outline (56.7% routed) | `signoff-5` |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +15.1 ps (TT +191.4, FF +258.8), extracted | `signoff-5` |
+| hold at SS, TT and FF | slack at least 0 | SS +23.2, TT +12.0, FF +5.8 ps | `signoff-5` |
+| clock slew at TT | at most 60 ps | 22.3 ps | `signoff-5` |
+| clock skew, latency at SS | sign-off's limits | 42.1 ps, 337 ps | `signoff-5` |
+| global route overflow | none | none | `signoff-5` |
+| detailed route, DRC, LVS | no violation | 0 router markers; 0 DRC violations in the deck's 44 sampled windows (and in two more draws); LVS passes | `signoff-5` |
+| power at TT on the workload | | 66.6 mW (SRAMs 44.0 mW, leakage 1.0 mW) | `signoff-5` |
+| static IR drop | at most 3% per rail | 0.87% on VDD, 1.14% on VSS, at the SOVA SRAMs | `signoff-5` |
+| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 2 of 40 outside: error history 235.9, early decision 222.1 ps; the others 15.3 to 78.9 ps (path metrics 78.9) | `signoff-5`, `scripts/stage_slack` |
+| SLVT share | at most 32% | 4.4% of logic cells (LVT 40.0%, RVT 55.6% after Vt recovery) | `signoff-5`, `scripts/cell_report` |
+| scan chains | 16, balanced, one clock each, shift passes | 13 on clk of 415 to 416 flops, 3 on pclk of 314 to 315; shift passes through all 16 on `6_final.v` | `signoff-5`, `scripts/scan_shift` |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `signoff-5` |
 
 ## What is closed and what is open
 
@@ -55,15 +55,15 @@ Closed:
 - Full RTL of every unit in `rtl/`, each with a unit test against its model in `tests/unit/`. The RTL is frozen, with the two changes of aeab73e named above.
 - The top-level testbench `tb/rdch_tb.sv`: eleven runs generated by `model/generate.py` into `tests/cases/`.
 - Constraints for modes `func` and `shift`, with the scan ports timed by the clock of their chain, and crossing entries for both handshakes, both resets and the held words.
-- The flow from synthesis to GDS: floorplan, macros, pins, M7 reservation, power grid to M9, taps, scan flop swap, sixteen scan chains stitched by location and gated by `scan_en` at their ends, clock trees on M5 wire RC with a leaf of its own for each SRAM, setup and hold repair at both corners, global route, detailed route, Vt recovery on the routed database, fill, extraction, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC by mode.
-- Run `signoff-4` from a clean checkout: every sign-off check passes except static IR drop, and its figures are recorded in `runs/signoff.csv`.
-- The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and Vt shares, loop count on the netlist.
+- The flow from synthesis to GDS: the frozen outline, macros, pins, M7 reservation, power grid to M9, taps, scan flop swap, sixteen scan chains stitched by location and gated by `scan_en` at their ends, clock trees on M5 wire RC with a leaf of its own for each SRAM, setup and hold repair at both corners, global route, detailed route, Vt recovery and via repair on the routed database, fill, extraction, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC by mode.
+- Run `signoff-5` from a clean checkout: SIGNOFF PASS, with static IR drop at 0.87% and 1.14% after the new grid (4.33% and 5.73% in `signoff-4`), and its figures recorded in `runs/signoff.csv`.
+- The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and Vt shares, loop count on the netlist, the frozen outline and the via repair's enclosure check.
 
-Open (each also in `signoff/pending`):
-- Static IR drop is 4.33% on VDD and 5.73% on VSS against 3%, at the SOVA SRAMs of the east column. The grid's M8 and M9 pairs leave about 16 um along the north edge and 17 um along the east edge without a top strap, and the SRAMs' M4 bars reach M8 only through thin M5 and M7 straps. A trial with one more pair on each top layer still read 3.3% and 3.8%, so `flow/pdn.tcl` needs the edge pairs and denser straps over the macros, and then a full run.
-- Stage balance: 3 of 40 stages lie over 80 ps. The error history registers the error only, and its worst path is the synchronous reset. The path metrics are 17 ps over. The early decision's stage (comparisons, best state and its bit) is 232 ps short of the period. Moving work between these stages would change the loop count or the detector's latency.
-- The outline moved by 0.4% with the RTL changes after the freeze, because the floorplan derives it from the synthesized area.
+Open (each also in `signoff/pending` where it is a target):
+- Stage balance: 2 of 40 stages lie over 80 ps. The error history only registers the error for the older prediction term, so its stage is one adder (235.9 ps of slack). The early decision's stage (comparisons, best state and its bit) has 222.1 ps. Moving work into either would change the loop count or the detector's latency, which needs a change of the RTL and the model.
 - Cell count 54,097 at `EQ_TAPS` = 8 against about 48,000.
+- pdngen trims each M7 strap to the last strap it joins, which left the M7-M8 arrays on the north VSS strap without enclosure. The via repair stage mends them on the routed database; `flow/pdn.tcl` itself is unchanged, because a change there reruns every stage from the grid on.
+- DRC as run by sign-off covers 44 of the die's 216 windows a draw; three draws passed, and the other windows were not run.
 - Detailed routing takes about 100 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
 - Two survivors in the mutant draw, both argued unreachable (see `doc/verification.rst`).
 - The sync run's own check in the generator finds one false mark on plain data, because a 32-position correlator sits only about three standard deviations above random data.

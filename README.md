@@ -76,7 +76,7 @@ Open (each also in `signoff/pending` where it is a target):
 
     make ci
 
-runs the lock, design, bench, mutant and coverage checks of `signoff` (the project's sign-off command, which must be installed), the loop latency report, the flow from synthesis through global placement with the scan chains, `signoff run --early` on the placed database, and the floorplan and scan check. It took 25 minutes on this machine from a clean clone with an empty HOME (commit 73f7511, alone on the machine). `.ci/run` installs what these use and calls it.
+runs the lock, design, bench, mutant and coverage checks of `signoff` (the project's sign-off command, which must be installed), the loop latency report, the flow from synthesis through global placement with the scan chains, `signoff run --early` on the placed database, and the floorplan and scan check. It took 25 minutes on this machine from a clean clone with an empty HOME (commit 6a867b7, alone on the machine). `.ci/run` installs what these use and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (to the routed, filled and extracted database), `make gds`, `make views`, `make reports`, `make scan-shift`, `make reset-sim`, `make signoff` (all of them and `signoff run`), `make latency`, `make vectors` (regenerates `tests/cases/`, about four minutes).
 

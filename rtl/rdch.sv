@@ -90,6 +90,7 @@ module rdch #(
   logic signed [8:0] p1;
   logic [15:0][5:0] bm;
   logic early_bit;
+  logic early_next;
   logic [63:0] acs_word;
   logic [7:0][7:0] rel_metric;
 
@@ -103,6 +104,7 @@ module rdch #(
     .replay_sample(replay_sample0),
     .p_own(p0),
     .early_bit(early_bit),
+    .early_next(early_next),
     .clear_sticky(clear_sticky),
     .z(z0),
     .sample_q(sample_q0),
@@ -123,6 +125,7 @@ module rdch #(
     .replay_sample(replay_sample1),
     .p_own(p1),
     .early_bit(early_bit),
+    .early_next(early_next),
     .clear_sticky(clear_sticky),
     .z(z1),
     .sample_q(sample_q1),
@@ -164,6 +167,7 @@ module rdch #(
     .rst(rst),
     .bm(bm),
     .early_bit(early_bit),
+    .early_next(early_next),
     .word(acs_word),
     .rel_metric(rel_metric)
   );

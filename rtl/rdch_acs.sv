@@ -4,6 +4,7 @@ module rdch_acs (
   input  logic rst,
   input  logic [15:0][5:0] bm,
   output logic early_bit,
+  output logic early_next,  // early_bit of the next cycle
   output logic [63:0] word,
   output logic [7:0][7:0] rel_metric
 );
@@ -99,12 +100,14 @@ module rdch_acs (
     assign rel_next[s] = (offset > 255) ? 8'd255 : offset[7:0];
   end
 
+  assign early_next = |best[7:4];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       early_bit <= 1'b0;
       rel_metric <= '0;
     end else begin
-      early_bit <= |best[7:4];
+      early_bit <= early_next;
       rel_metric <= rel_next;
     end
   end

@@ -9,6 +9,7 @@ module rdch_frontend (
   input  logic [6:0] replay_sample,
   input  logic signed [8:0] p_own,
   input  logic early_bit,
+  input  logic early_next,  // early_bit of the next cycle
   input  logic clear_sticky,
   output logic signed [7:0] z,
   output logic [6:0] sample_q,
@@ -70,6 +71,7 @@ module rdch_frontend (
     .mode(mode),
     .p_delay1(p_delay1),
     .early_bit(early_bit),
+    .early_next(early_next),
     .early_prev(early_prev),
     .clear_sticky(clear_sticky),
     .window_offset(window_offset),

@@ -7,6 +7,7 @@ module rdch_frontend_timing (
   input  rdch_pkg::mode_t mode,
   input  logic signed [8:0] p_delay1,
   input  logic early_bit,
+  input  logic early_next,  // early_bit of the next cycle
   input  logic early_prev,
   input  logic clear_sticky,
   output logic [1:0] window_offset,
@@ -31,7 +32,6 @@ module rdch_frontend_timing (
   logic signed [PRODUCT_W-1:0] g1_product;
   logic signed [PRODUCT_W-1:0] g0_product_prev;
   logic signed [PRODUCT_W-1:0] g1_product_prev;
-  logic signed [PRODUCT_W-1:0] g0_product_old;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -39,13 +39,11 @@ module rdch_frontend_timing (
       g1_product <= '0;
       g0_product_prev <= '0;
       g1_product_prev <= '0;
-      g0_product_old <= '0;
     end else begin
       g0_product <= cfg.g0 * p_delay1;
       g1_product <= cfg.g1 * p_delay1;
       g0_product_prev <= g0_product;
       g1_product_prev <= g1_product;
-      g0_product_old <= g0_product_prev;
     end
   end
 
@@ -70,6 +68,19 @@ module rdch_frontend_timing (
     end
   end
 
+  // NEWEST TERM
+  // The newest decision's term is signed in the best-state stage, as the decision is made, from the copy
+  // of the g0 product that the next cycle pairs with it.
+  logic signed [ERROR_W-1:0] newest_product;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      newest_product <= '0;
+    end else begin
+      newest_product <= early_next ? ERROR_W'(g0_product_prev) : -ERROR_W'(g0_product_prev);
+    end
+  end
+
   // DETECTOR AND LOOP FILTER
   logic [3:0] kp;
   logic [3:0] ki;
@@ -82,7 +93,7 @@ module rdch_frontend_timing (
   always_comb begin
     kp = mode.acq ? cfg.kp_acq : cfg.kp_trk;
     ki = mode.acq ? cfg.ki_acq : cfg.ki_trk;
-    error = early_bit ? partial + ERROR_W'(g0_product_old) : partial - ERROR_W'(g0_product_old);
+    error = partial + newest_product;
     proportional_full = SHIFTED_W'(error) <<< (4'd15 - kp);
     increment_full = SHIFTED_W'(error) <<< (4'd15 - ki);
 

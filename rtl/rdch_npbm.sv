@@ -44,7 +44,6 @@ module rdch_npbm (
 
   // ERRORS AGAINST THE FOUR TARGET LEVELS
   logic signed [10:0] error [2][2];
-  logic signed [10:0] error_prev [2][2];
 
   // The errors and the metrics add p0 and p1 in their own trees rather than through y, to keep a
   // carry chain off the path.
@@ -56,42 +55,34 @@ module rdch_npbm (
       assign newer_term = (b == 1) ? -11'(cfg.g0) : 11'(cfg.g0);
       assign older_term = (c == 1) ? -11'(cfg.g1) : 11'(cfg.g1);
       assign error[b][c] = 11'(p0) + 11'(p1) + newer_term + older_term;
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          error_prev[b][c] <= '0;
-        end else begin
-          error_prev[b][c] <= error[b][c];
-        end
-      end
     end
   end
 
   // PREDICTION TERMS
-  // Everything except 32 y is formed one cycle ahead, so the metric stage holds one add tree,
-  // the magnitude and the rounding.
-  logic [7:0][15:0] first;
-  logic signed [16:0] second [16];
+  // Each y feeds the older term of the metrics two cycles on and the newer term one cycle on. The older
+  // term is formed with its target when y arrives and waits in history, and the newer term is added
+  // to it a cycle later, so the metric stage holds one subtraction, the magnitude and the rounding.
+  logic signed [16:0] history [16];
+  logic signed [17:0] prediction [16];
 
   for (genvar s = 0; s < 8; s++) begin : g_state
     localparam int B0 = (s >> 2) & 1;
     localparam int B1 = (s >> 1) & 1;
     localparam int B2 = s & 1;
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        first[s] <= '0;
-      end else begin
-        first[s] <= 16'(predict(cfg.pred1[s], error[B1][B2]));
-      end
-    end
+    logic signed [15:0] newer_product;
+
+    assign newer_product = 16'(predict(cfg.pred1[s], error[B1][B2]));
 
     for (genvar d = 0; d < 2; d++) begin : g_origin
       always_ff @(posedge clk) begin
+        // History resets to the term of a zero error, as a bank of bare errors would.
         if (rst) begin
-          second[2*s+d] <= '0;
+          history[2*s+d] <= 17'(level[B0][B1]) <<< 5;
+          prediction[2*s+d] <= '0;
         end else begin
-          second[2*s+d] <= predict(cfg.pred2[s], error_prev[B2][d]) + (17'(level[B0][B1]) <<< 5);
+          history[2*s+d] <= predict(cfg.pred2[s], error[B2][d]) + (17'(level[B0][B1]) <<< 5);
+          prediction[2*s+d] <= 18'(newer_product) + 18'(history[2*s+d]);
         end
       end
     end
@@ -104,7 +95,7 @@ module rdch_npbm (
     logic [16:0] magnitude;
 
     // |v| + 16 is formed as (v xor sign) + 16 + sign, which needs one adder.
-    assign distance = (18'(p0) <<< 5) + (18'(p1) <<< 5) - 18'($signed(first[j>>1])) - 18'(second[j]);
+    assign distance = (18'(p0) <<< 5) + (18'(p1) <<< 5) - prediction[j];
     assign folded = distance[16:0] ^ {17{distance[17]}};
     assign magnitude = folded + (distance[17] ? 17'd17 : 17'd16);
 

@@ -49,6 +49,10 @@ Ports
      - in
      - 1
      - early decision, a register of the ACS
+   * - ``early_next``
+     - in
+     - 1
+     - the next cycle's ``early_bit``, unregistered from the ACS's best-state stage
    * - ``clear_sticky``
      - in
      - 1
@@ -140,9 +144,9 @@ The registers below run every cycle, whatever the mode.
    * - ``g0_product_prev``, ``g1_product_prev``
      - 17
      - ``g0_product``, ``g1_product``
-   * - ``g0_product_old``
-     - 17
-     - ``g0_product_prev``
+   * - ``newest_product``
+     - 18
+     - ``a(early_next) * g0_product_prev``
    * - ``partial``
      - 18
      - ``a(early_bit) * (g1_product_prev - g0_product) - a(early_prev) * g1_product``
@@ -155,7 +159,7 @@ In cycle ``n+3`` this gives the timing error and the decision-directed error of 
 
 .. code-block:: text
 
-   e = partial + a(early_bit) * g0_product_old  =  p_(n-1) t_n - p_n t_(n-1)
+   e = partial + newest_product  =  p_(n-1) t_n - p_n t_(n-1)
    level_sign[early_bit] = sign(t_n),   deviation_sign[early_bit] = sign(2 p_n - t_n)
 
 ``e`` is exact in 18 bits, because ``|e|`` is at most 130,944.

@@ -8,7 +8,7 @@ from harness import Channel, default_cfg, design_equalizer, run_loop
 from model import frontend as fe
 
 STIMULUS_FIELDS = [
-    ("rst", 1), ("run", 1), ("acq", 1), ("restart", 1), ("replay", 1),
+    ("early_next", 1), ("rst", 1), ("run", 1), ("acq", 1), ("restart", 1), ("replay", 1),
     ("afe_sample", 7), ("replay_sample", 7), ("p_own", 9), ("early_bit", 1), ("clear_sticky", 1),
     ("gain_ref", 8), ("gain_shift", 4), ("offset_shift", 4),
     ("kp_acq", 4), ("ki_acq", 4), ("kp_trk", 4), ("ki_trk", 4), ("g0", 8), ("g1", 8),
@@ -30,7 +30,7 @@ def pack(fields, values):
 
 
 def flatten(inputs):
-    values = {name: inputs[name] for name in ("rst", "afe_sample", "replay_sample", "p_own", "early_bit", "clear_sticky")}
+    values = {name: inputs[name] for name in ("early_next", "rst", "afe_sample", "replay_sample", "p_own", "early_bit", "clear_sticky")}
     values.update({name: inputs["mode"][name] for name in MODE_NAMES})
     values.update({name: inputs["cfg"][name] for name in CFG_NAMES})
     return values
@@ -201,6 +201,11 @@ def main():
     for _ in range(40):
         stimulus += random_episode(rng, rng.randrange(100, 600))
     stimulus[0] = dict(stimulus[0], rst=1)
+
+    # The RTL takes the next cycle's early decision from the detector as well, so it is read ahead here
+    for cycle, inputs in enumerate(stimulus):
+        following = stimulus[cycle + 1]["early_bit"] if cycle + 1 < len(stimulus) else 0
+        stimulus[cycle] = dict(inputs, early_next=following)
 
     model = Coverage()
     expected = []

@@ -4,7 +4,7 @@ module tb_frontend;
   import rdch_pkg::*;
 
   localparam int MAX_CYCLES = 1 << 17;
-  localparam int STIMULUS_W = 78;
+  localparam int STIMULUS_W = 79;
   localparam int EXPECTED_W = 36;
 
   logic clk;
@@ -15,6 +15,7 @@ module tb_frontend;
   logic [6:0] replay_sample;
   logic signed [8:0] p_own;
   logic early_bit;
+  logic early_next;
   logic clear_sticky;
   logic signed [7:0] z;
   logic [6:0] sample_q;
@@ -34,6 +35,7 @@ module tb_frontend;
     .replay_sample(replay_sample),
     .p_own(p_own),
     .early_bit(early_bit),
+    .early_next(early_next),
     .clear_sticky(clear_sticky),
     .z(z),
     .sample_q(sample_q),
@@ -50,6 +52,7 @@ module tb_frontend;
   // STIMULUS
   // Fields the front end does not read are held at all ones.
   task automatic drive(input logic [STIMULUS_W-1:0] word);
+    early_next = word[78];
     rst = word[77];
     mode.run = word[76];
     mode.acq = word[75];

@@ -196,6 +196,9 @@ Sizes and margins
    * - equalizer
      - ``EQ_TAPS`` = 8 per reader
      - the first synthesis at 10 taps counted about 60,300 cells without buffers and ties against the requirements' 48,000, so the smallest accepted size comes nearest
+   * - planned size
+     - about 54,100 cells without buffers and ties
+     - the requirements' 48,000 is an estimate, and the syntheses of runs ``eq_taps`` and ``signoff-5`` put the branch metrics and the front ends over their shares at the smallest accepted ``EQ_TAPS``, with the function unchanged
 
 Resets
 ------

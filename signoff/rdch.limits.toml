@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 108000
 
 [limits]
 ir_drop_pct = 3
@@ -61,3 +61,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_bits_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 20234

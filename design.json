@@ -76,7 +76,8 @@
       "+test=wrap",
       "+test=config",
       "+test=reset_clk",
-      "+test=reset_pclk"
+      "+test=reset_pclk",
+      "+test=align"
     ],
     "timescale": "1ns/1ps"
   },

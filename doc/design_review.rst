@@ -43,7 +43,7 @@ First review
      - With one detector input and one set of decisions for both timing loops, the two phases are equal, so a 0.3 T lag of reader 1 is never removed and the LMS builds a fractional delay instead.
      - moderate
      - Each reader's TED uses its own partial sum. The main taps are programmed, not adapted.
-     - ``workload`` with a 0.3 T reader offset; both phases settle
+     - ``workload`` with a 0.3 T reader offset; both phases settle. ``align`` with reader 1 0.3 T ahead and 0.3 T behind
    * - 6
      - Sliced samples lose the mark under a 1+D-like target: found about 57% of the time, and random data passes about once per 300 positions.
      - moderate
@@ -116,7 +116,7 @@ Second review
      - A skew setting in sync detection alone cannot be matched by the equalizer, whose main taps are fixed at the same index, so reader 1's TED cannot lock.
      - moderate
      - The skew setting is removed. The interface requires the front end to deliver both readers aligned to the same bit within the interpolator's range.
-     - ``workload`` with a 0.3 T reader offset; the limits of the alignment are not tested yet
+     - ``workload`` with a 0.3 T reader offset; ``align``: reader 1 0.3 T ahead and 0.3 T behind, the ends of the allowed alignment
    * - R5
      - With only the main tap fixed, the LMS can move its two neighbours in opposite directions, which is a small delay that the timing loop follows, so phase and taps can drift together.
      - moderate

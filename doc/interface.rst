@@ -179,7 +179,8 @@ Chains 0 to 12 hold the clk flops and chains 13 to 15 the pclk flops, so in shif
 
 The two readers must reach the block aligned to the same bit within 0.3 sample, because each reader's timing loop works inside its own window and the equalizer adds both partial sums with their main taps at the same index.
 The window's three samples must also hold the drift over a sector (0.8 sample at 20 ppm over 40,000 cycles) and the distance at which acquisition settles from the centre.
-The testbench runs with reader 1 lagging by 0.3 T; a lead of 0.3 T and larger offsets are not tested.
+Both ends of this range are tested: in run ``align`` reader 1 is 0.3 T ahead of reader 0 in one sector and 0.3 T behind in the other, and in both each timing loop settles on its own reader and the data decode within the bound of the workload.
+Larger offsets are not tested in the testbench.
 
 .. include:: interface_sector.rst
 

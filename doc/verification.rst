@@ -88,7 +88,7 @@ A bit centred at time m contributes ``a_m h(t - m)``, where ``h`` is the differe
    * - bit phase of the adjacent track
      - 0.37 T
    * - reader 1 behind reader 0
-     - 0.3 T
+     - 0.3 T (0.3 T ahead in the first sector of ``align``)
    * - additive noise, each reader
      - 2.0 LSB rms (2.5 in ``sync``)
    * - residual frequency error
@@ -151,6 +151,7 @@ Every run starts with both resets, writes the configuration and waits until XFER
 The durations are run times of the bench as the sign-off bench check builds it with Verilator (``--timing``, one thread), one run at a time, all eleven runs together 4.0 s.
 In the sign-off bench check (``--only lock,design,bench``) on a loaded machine the eleven runs took 5.3 s of simulation, and the check reported 48 s, which also counts the Verilator build.
 The design check before it took 31 s.
+With ``align`` added, the bench check (``--only bench``) on a loaded machine gave 5.5 s of simulation for the twelve runs, against 4.6 s for the eleven runs just before, and ``align`` took 0.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +217,11 @@ The design check before it took 31 s.
      - 0.2 s
      - A 3-edge ``presetn`` pulse during a clk-side read, once after an even and once after an odd number of configuration transfers. The read in flight is dropped, the access set up at the first pclk edge after the pulse reads ID and the SECTOR default, the running sector finishes on its own configuration, and the sector after the rewrite runs normally.
      - 8
+   * - ``+test=align``
+     - 25,000
+     - 0.6 s
+     - Two 10,000-cycle sectors at 0 ppm, the first with reader 1 0.3 T ahead of reader 0 and the second with it 0.3 T behind, at the ends of the alignment that the interface allows. The configuration is written again between them. In each the mark is found, the bits are within the workload's bound (6.3e-3 with the lead, none wrong with the lag), neither reader loses lock, both stay inside the window, and the phase difference read at 2,000, 4,000 and 9,800 cycles is within 5 phase steps of the offset (-9 to -10 and 8 to 10).
+     - 5, R4
 
 The bit error bound is 1% plus 10 bits per sector (2% in ``sync``, 15% in the weak-target sector of ``config``), since the detector's errors come in short bursts.
 A bit slip or a misplaced mark gives about 50%.
@@ -233,10 +239,11 @@ In ``config`` the same replay covers the last two sectors: the 2,022 valid bits 
 Results
 -------
 
-With the RTL of this tree, all eleven runs pass in Verilator with ``+period_ns=1.0``, and ``workload`` prints ``FIGURE bits_per_kcycle 1000``.
-They were also run from random power-up states (``--x-initial unique`` with three seeds) and from all ones, and passed.
+With the RTL of this tree, all twelve runs pass in Verilator with ``+period_ns=1.0``, and ``workload`` prints ``FIGURE bits_per_kcycle 1000``.
+The eleven runs before ``align`` were also run from random power-up states (``--x-initial unique`` with three seeds) and from all ones, and passed.
+``align`` has not yet been through gate-level simulation, coverage or the mutant check.
 
-The generator's own checks pass in ten runs and fail in one:
+The generator's own checks pass in eleven runs and fail in one:
 
 * ``sync``: one of the three gates over plain data reports a false mark.
   The mark's threshold lies 3.0 rms above the correlation of random data, so random data reaches it one to two times in 1,000 positions (Gaussian estimate).
@@ -253,6 +260,12 @@ Other observations:
 * The window gives 1.5 samples either side of its centre, and 30 ppm over 40,000 cycles takes 1.2 of them.
   What is left must hold the settled phase's distance from the centre, which the specification does not bound.
   The scenarios place the sampling instant near the centre.
+* In ``align`` the sector with reader 1 ahead has 60 errors in 9,522 bits and the sector with it behind has none.
+  The difference comes from where the readers' sampling instants fall between converter samples, not from the sign of the offset.
+  With the lead, reader 0 sits at window position 47 and reader 1 at 56, both far from a sample (phases 15 and 24).
+  In generator trials that moved the sector start by 0.3 T either way, the lead gave 2 and 6 errors and the lag 2 and 46, and with the lag the 46 errors came with the readers at 56 and 46.
+  A sweep of the offset from -0.5 to +0.4 T at the usual start gave 3 to 85 errors per sector, all within the bound, with the most errors between -0.2 and -0.3 T.
+  These trials ran in the model only and are not part of the vector set.
 * An automatic replay after a miss plays the same samples with the same configuration, so it misses again (``miss``).
 * Some sectors that drive a loop to its limit are not checked against the written data: the steepest LMS step in ``drift`` (about half the bits are wrong), the 1,500 ppm sector in ``window``, and the floor and ceiling sectors in ``window``, whose gain is far off when the search window opens.
   Their outputs are still compared bit by bit with the model.

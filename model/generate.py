@@ -1887,6 +1887,62 @@ def scenario_reset_pclk():
     return sim
 
 
+
+ALIGN_CASES = (("lead", -0.3), ("lag", 0.3))
+ALIGN_LENGTH = 10000
+ALIGN_READS = (2000, 4000, 9800)
+
+
+def switch_channel(sim, settings, design):
+    # Samples already drawn keep the old reader phase, and later ones take the new one
+    sim.channel.settings = settings
+    sim.design = design
+    sim.mark = design.mark
+
+
+@scenario
+def scenario_align():
+    settings = {tag: base_settings(reader_phase=phase) for tag, phase in ALIGN_CASES}
+    designs = {tag: best_design(settings[tag]) for tag, phase in ALIGN_CASES}
+    first = ALIGN_CASES[0][0]
+    sim = Cosim("align", 2 * ALIGN_LENGTH + 5000, settings[first], seed=1212)
+    boot(sim, designs[first])
+    for tag, phase in ALIGN_CASES:
+        design = designs[tag]
+        if tag != first:
+            # The configuration is written again for the new channel. It comes out the same, because
+            # each timing loop samples its own reader at the design phase.
+            sim.master.call(lambda tag=tag: switch_channel(sim, settings[tag], designs[tag]))
+            for address, value in design.registers():
+                write(sim, address, value, "configuration")
+            wait_transfer(sim, f"{tag} transfer")
+        start_sector(sim, tag, 40, ALIGN_LENGTH, ppm=0.0, fraction=start_fraction(design))
+        for offset in ALIGN_READS:
+            wait_edge(sim, lambda offset=offset, tag=tag: sim.named[tag]["rise"] + offset)
+            read(sim, REG_PHASE, f"{tag} phase")
+        after(sim, tag, 1000)
+        read(sim, REG_STATUS, f"{tag} status")
+    sim.run()
+
+    check_boot(sim)
+    for tag, phase in ALIGN_CASES:
+        design = designs[tag]
+        check_sector(sim, tag, BER_BOUND)
+        status = last_read(sim, f"{tag} status")[1]
+        require(not status & (STATUS_LOCK_LOST0 | STATUS_LOCK_LOST1), f"{tag}: loss of lock (STATUS 0x{status:x})")
+
+        # Each loop settles on its own reader, so the difference is the reader offset in 1/32 T
+        positions = [(phase_position(value, 0), phase_position(value, 1)) for edge, value, error in sim.reads[f"{tag} phase"]]
+        lags = [first_position - second_position for first_position, second_position in positions]
+        expected = 32.0 * phase
+        sim.notes.append(f"{tag}: reader 1 {'ahead of' if phase < 0 else 'behind'} reader 0 by {abs(phase)} T; "
+                         f"window positions at 2k, 4k and 9.8k cycles {positions}, phase difference in 1/32 T {lags}")
+        sim.notes.append(f"{tag} design: target {design.g0}, {design.g1} at sampling phase {design.phase} T; "
+                         f"{design.mark_text}")
+        require(all(abs(lag - expected) < 5 for lag in lags), f"{tag}: reader phase difference {lags} is not {phase} T")
+        require(all(0 < position < 95 for pair in positions for position in pair), f"{tag}: a reader at the window end")
+    return sim
+
 # MAIN
 def generate(name, folder):
     started = time.time()

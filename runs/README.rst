@@ -165,6 +165,18 @@ The bench, the unit tests and the mutant check pass on it.
 The floorplan derives the outline from the synthesized area, so the 431 fewer cells moved it to a core of 176.74 x 110.43 um and a die of 178.90 x 112.59 um (20,142.58 um2) in ``signoff-4``.
 The flow should have kept the frozen outline. From commit 18c3424 on, the floorplan builds the frozen die of 179.28 x 112.86 um whatever the netlist, and reports the outline that 53% would give beside it.
 
+Unit picture
+------------
+
+``floorplan_units.png`` is drawn by ``scripts/unit_picture`` from the final database of ``signoff-5``, and it will be drawn again from the closing run.
+It shows the die, the seven SRAMs by name and the standard cells coloured by unit.
+The front ends and the sample buffer sit by the sample-buffer SRAMs on the west, the equalizer above them, the branch metrics and ACS in the middle and the backward pass in the south-east beside its SRAMs in the east column.
+
+Synthesis keeps the hierarchy only in the names of registers and named wires (6,782 of the 54,113 unit cells in ``signoff-5``).
+Every other gate takes the unit that most of its nearest neighbours have, through nets of up to 16 pins, and 3 gates are left grey.
+In a trial with a quarter of the named cells hidden, this gave 93.7% of them their own unit back, and the misses lay on borders between units.
+Each square of 1.08 um is drawn in the unit with the most cell area in it, or in grey when the units cover less than a fifth of it.
+
 .. _checks: checks.rst
 .. _eq_taps: eq_taps.rst
 .. _place_eq8: place_eq8.rst

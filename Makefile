@@ -110,13 +110,17 @@ early:
 	signoff run signoff/rdch.toml -j $(NUM_CORES) --early $(PLACED) --out build/signoff/early
 
 # PROJECT CHECKS
-.PHONY: ci latency vectors
+.PHONY: ci latency vectors unit-picture
 
 latency:
 	python3 scripts/loop_latency.py
 
 vectors:
 	python3 -m model.generate --jobs 4
+
+# The README's floorplan picture, with the standard cells coloured by unit
+unit-picture:
+	scripts/unit_picture --db $(RDCH_BUILD)/results/6_final.odb --out runs/floorplan_units.png
 
 # What CI runs: the function checks, the loop latency, the flow through global placement,
 # the early sign-off run on that database and the floorplan and scan check (inside ci-flow)

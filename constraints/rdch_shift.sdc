@@ -5,8 +5,9 @@ set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # MODE
-# Shift mode holds the scan enable high, which selects SI on every scan flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, because the tester moves it between shift and capture on the shift clock. Both the SI paths
+# and the D paths of every scan flop are then timed at 100 MHz, and so is scan_en itself at the SE pins, the clock
+# gates' test enables and the AND gates at the chain ends.
 
 source constraints/rdch_common.sdc
 
@@ -24,8 +25,6 @@ set_output_delay {*}$pclk_outside -max 4000 [get_ports {apb_prdata[*] apb_pready
 set_output_delay {*}$pclk_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Each chain's ports are timed against its own clock
-set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
-set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -max 4000 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 4000 $clk_scan_outputs
@@ -34,3 +33,14 @@ set_input_delay {*}$pclk_outside -max 4000 $pclk_scan_inputs
 set_input_delay {*}$pclk_outside -min 0 $pclk_scan_inputs
 set_output_delay {*}$pclk_outside -max 4000 $pclk_scan_outputs
 set_output_delay {*}$pclk_outside -min 0 $pclk_scan_outputs
+
+# SCAN ENABLE
+# scan_en reaches the flops and clock gates of both clocks, so it carries the tester's budget against each
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
+# Each clock's copy of scan_en is checked only at that clock's registers and chain ends. Otherwise the crossing bound
+# of one clk period would apply to a tester input that each clock samples on its own.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -266,7 +266,7 @@ Each mode file sets its clocks and the scan enable, sources ``constraints/rdch_c
      - 10,000 ps
      - 10,000 ps
      - 30 ps
-     - 1 by case analysis
+     - free, against both clocks
      - 4,000 ps on every port
    * - ``flow/rdch_flow.sdc``
      - 1,000 ps
@@ -321,7 +321,19 @@ Every exception has its reason in a comment right above it:
 - ``rst_n`` and ``presetn`` reach only the first stage of their reset synchronizers. Each has an input delay of 0 against its own clock, so that the first stage is a constrained endpoint, a ``set_max_delay -ignore_clock_latency`` of one period of that clock, and ``set_false_path -hold``.
 - The crossings between ``clk`` and ``pclk`` are bounded to 1,000 ps in both directions by ``set_max_delay -ignore_clock_latency``, with ``set_false_path -hold``. They are levels into two-flop synchronizers and words held by a request or acknowledge level. There are no clock groups and no full false paths.
 
-The scan ports are timed against ``clk`` until the chains are stitched. A chain in the pclk domain will need its own ports timed against ``pclk``.
+Scan enable
+^^^^^^^^^^^
+
+``scan_en`` drives the SE pin of every scan flop, the test enable of every ``rdch_clock_gate`` and the AND2 at the end of each chain, through a buffer tree that the flow builds.
+
+- In functional mode it is held at 0 by case analysis, so only the D paths and the clock gates' own enables are timed.
+- In shift mode it is free, because a tester moves it between shift and capture on the shift clock. Every scan flop is then timed on both SI (shift) and D (capture) at 100 MHz, and ``scan_en`` itself is timed at the SE pins, at the clock gates' test enables and through the chain-end gates to ``scan_out``.
+
+In shift mode ``scan_en`` has the tester's budget of 4,000 ps (maximum) and 0 (minimum) against both ``clk`` and ``pclk``, because it reaches the registers and chains of both domains.
+Two false paths keep each clock's copy at that clock's own endpoints, since otherwise the 1,000 ps crossing bound would apply to a tester input.
+The rise of ``scan_en`` after capture must reach ``scan_out`` before the tester samples the first bit of the unload, so the path through the chain-end gates stays timed, with the 2,000 ps that the input and output budgets leave.
+
+The scan ports of chains 0 to 12 are timed against ``clk`` and those of chains 13 to 15 against ``pclk``.
 
 Flow
 ----
@@ -474,7 +486,7 @@ The script prints one line per chain and a final verdict, and it fails on any co
 It takes about 30 s.
 It does not cover capture, ``scan_en`` transitions or the order of flops inside a chain, which the chain report check covers.
 
-Both sign-off modes hold ``scan_en`` by case analysis, so its own paths to the SE pins and clock-gate test enables are timed in neither mode. The tester must settle it well ahead of the first shift or capture edge.
+The timing of ``scan_en`` itself is left to the shift mode at sign-off (see `Scan enable`_).
 
 Views
 -----
@@ -507,7 +519,7 @@ Every session checks what it wrote and stops the target on a fault. A faulty vie
      - every port as a pin, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, each output of the fast model faster than in the slow one, and a clean read by OpenSTA
    * - ``build/views/rdch_func.sdc``, ``rdch_shift.sdc``
      - ``flow/mode_sdc.tcl``: ``write_sdc`` after reading the committed mode SDC, with both corners loaded as in the flow
-     - the mode's clock periods and ``scan_en`` value, a minimum and a maximum delay on every port but the clocks, and every kind of constraint that the committed files set
+     - the mode's clock periods, ``scan_en`` held at 0 in func and with a minimum and a maximum delay against both clocks in shift, a minimum and a maximum delay on every port but the clocks, and every kind of constraint that the committed files set
 
 Notes on the views:
 

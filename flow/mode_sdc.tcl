@@ -27,8 +27,8 @@ if {[regexp {\[WARNING STA-[0-9]+\][^\n]*(not found|no valid objects)[^\n]*} $sd
 write_sdc -no_timestamp $views/rdch_$mode.sdc
 
 # CHECKS
-# Both clocks with the mode's periods, scan_en held, a budget on each edge of every port but the clocks, and every
-# kind of constraint that the committed files give
+# Both clocks with the mode's periods, scan_en held in func and timed against both clocks in shift, a budget on each
+# edge of every port but the clocks, and every kind of constraint that the committed files give
 set handle [open $views/rdch_$mode.sdc]
 set text [read $handle]
 close $handle
@@ -39,9 +39,28 @@ dict for {clock period} $periods {
     lappend errors "clock $clock has no period of $period ps"
   }
 }
-set scan_enable [dict get {func 0 shift 1} $mode]
-if {![regexp "set_case_analysis $scan_enable \\\[get_ports \\{scan_en\\}\\\]" $text]} {
-  lappend errors "scan_en is not held at $scan_enable"
+set held [regexp {set_case_analysis ([01]) \[get_ports \{scan_en\}\]} $text -> value]
+if {$mode eq "func" && !($held && $value == 0)} {
+  lappend errors "scan_en is not held at 0"
+}
+if {$mode eq "shift"} {
+  if {$held} {
+    lappend errors "scan_en is held at $value"
+  }
+  set scan_enable_delays {}
+  foreach line [split $text \n] {
+    if {[regexp {^set_input_delay .* -clock \[get_clocks \{(\w+)\}\] -(min|max) .*\[get_ports \{scan_en\}\]$} $line -> \
+        clock bound]} {
+      lappend scan_enable_delays $clock-$bound
+    }
+  }
+  foreach clock {clk pclk} {
+    foreach bound {min max} {
+      if {"$clock-$bound" ni $scan_enable_delays} {
+        lappend errors "scan_en has no $bound delay against $clock"
+      }
+    }
+  }
 }
 set budgets {}
 foreach line [split $text \n] {

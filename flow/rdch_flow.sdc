@@ -4,8 +4,8 @@ source constraints/rdch_func.sdc
 # The flow leaves scan_en free, so that the shift paths from each flop to the next SI get hold repair as well
 unset_case_analysis [get_ports scan_en]
 
-# scan_en is held by case analysis in both sign-off modes, so no mode times its setup to the scan flops and clock
-# gates. Timed here at the main clock's period, its 6,400-load tree would be rebuilt against a budget that no mode has.
+# The shift mode times the setup of scan_en with 6 ns left in its 10 ns period, and the functional mode holds it.
+# Timed here at the main clock's period, its 6,400-load tree would be rebuilt against a budget that no mode has.
 set_false_path -setup -from [get_ports scan_en]
 
 # INPUT HOLD MARGIN

@@ -138,6 +138,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - 0
      - cells 64,517 (56.7%), die 179.28 x 112.86 um
      - `signoff_5`_
+   * - ``scan-enable-sta``
+     - aeab73e, routed database of ``signoff-5``
+     - OpenROAD STA of the shift mode with ``scan_en`` free, SS and FF
+     - +166.5 (shift, SS), +1,590.7 from ``scan_en``
+     -
+     - +3.7 (shift, FF, ``scan_en`` to SE)
+     -
+     -
+     - ``scan_en`` tree of 151 buffers, 6,533 loads
+     - `scan_enable`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -188,3 +198,4 @@ Each square of 1.08 um is drawn in the unit with the most cell area in it, or in
 .. _signoff_4: signoff_4.rst
 .. _grid_trial: grid_trial.rst
 .. _signoff_5: signoff_5.rst
+.. _scan_enable: scan_enable.rst

@@ -74,8 +74,7 @@ route: cts
 # Vt recovery swaps cells to the RVT flavour of the same footprint on the routed database, which leaves every wire
 final: route
 	$(call stage,5_2_vt_recovery,vt_recovery,5_2_detail_route)
-	$(call stage,5_2_via_repair,via_repair,5_2_vt_recovery,,$(RVT_ENV))
-	$(call stage,5_3_fill,fill,5_2_via_repair,,$(RVT_ENV))
+	$(call stage,5_3_fill,fill,5_2_vt_recovery,,$(RVT_ENV))
 	$(call stage,6_final,final,5_3_fill,,$(RVT_ENV))
 
 # SIGN-OFF

@@ -167,7 +167,7 @@ Power grid
      - horizontal
      - 1.6 um
      - 5.4 um
-     - straps, 1.1 um apart within a pair
+     - straps, 1.1 um apart within a pair; 20 pairs, the last wholly under the core's north edge
    * - M9
      - vertical
      - 1.6 um
@@ -220,12 +220,43 @@ In run ``grid-trial`` (see ``runs/``) the grid was then tried on a copy of that 
      - 1.13%
 
 The worst node stayed on a 128x64 SRAM in the trials where it was looked at, so the grid over the macros matters as much as the top straps.
+The grid in ``flow/pdn.tcl`` takes the last line, which leaves more M5 tracks over the macros than 1.08 um does for less than 0.1 point more drop.
 Run ``signoff-5`` read 0.87% on VDD and 1.14% on VSS on this grid, at ``u_sova.bank2`` and ``u_sova.bank1``.
 
 pdngen trims each M7 strap to the last strap that it joins, and the M7-M8 arrays carry no M7 of their own beyond their cuts.
-With M8 at 5.4 um, the last M8 pair does not fit under the north edge and its VSS strap stands alone, so the VSS straps of M7 end on its top edge, 4 nm past the top cut, where the rules want 11 nm.
-Stage ``5_2_via_repair`` shortens those arrays by one row on the routed database (29 in ``signoff-5``).
-The grid in ``flow/pdn.tcl`` takes the last line, which leaves more M5 tracks over the macros than 1.08 um does for less than 0.1 point more drop.
+In ``signoff-5`` the M8 pairs repeated up to the north edge, where the last pair did not fit, and pdngen placed its VSS strap alone (y 108.78 to 110.38 um).
+The VSS straps of M7 ended on that strap's top edge, 4 nm past the top cut, where the rules want 11 nm (V7.M7.EN.1), and sign-off's DRC found it.
+The M8 pairs now stop at the last one that fits whole under the north edge, which ``flow/pdn.tcl`` counts from the core height (20 pairs, the last VDD strap ending 4.1 um below the edge).
+Every M7 strap then ends at the north on an M6-M7 array, which keeps 11 nm of M7 beyond its cuts, and the grid stage measures every M7-M8 array against its strap and stops with FLW-0115 if an end cut has less.
+
+Run ``grid-edge`` (see ``runs/``) built the grid stage on the floorplan database of ``signoff-5`` and tried the grids below with the procedure of ``grid-trial``, on the final database of ``signoff-5`` and that run's instance powers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial grid
+     - VDD
+     - VSS
+     - V7.M7.EN.1
+   * - grid of ``signoff-5``
+     - 0.87%
+     - 1.14%
+     - 29 arrays
+   * - M8 pairs offset 2.0 to 2.8 um (no lone strap)
+     - 1.09% to 1.28%
+     - 0.84% to 1.16%
+     - none at 2.0, 2.4 and 2.7 um, the others not built
+   * - M8 pairs starting with VDD, offset 0.2 to 2.5 um
+     - 0.95% to 1.15%
+     - 0.91% to 1.15%
+     - not built
+   * - M8 pairs of ``signoff-5`` without the lone strap (the grid of ``flow/pdn.tcl``)
+     - 0.87%
+     - 1.14%
+     - none
+
+Moving the pairs shifts every M8 strap against the macro grid's M6 straps, which moved the worst node between ``u_sova.bank0``, ``bank1`` and ``bank2`` and raised the drop on one rail or the other.
+Leaving out the lone strap left the worst drop of both rails and its node unchanged.
 
 Clocking
 --------
@@ -366,7 +397,7 @@ The stages after Vt recovery also read the RVT Liberty files, whose names only t
      - rows cut around the macro halos, taps every 25 um and at every row end
    * - ``2_5_pdn``
      - ``flow/pdn.tcl``
-     - power grid, M7 reservation, supply checks
+     - power grid, M7 reservation, supply checks, V7 enclosure at the M7 strap ends
    * - ``3_1_global_place``
      - ``flow/global_place.tcl``, ``flow/scan_stitch.tcl``
      - constraint check, tie cells, port buffers, timing-driven global placement, scan chains
@@ -391,9 +422,6 @@ The stages after Vt recovery also read the RVT Liberty files, whose names only t
    * - ``5_2_vt_recovery``
      - ``flow/vt_recovery.tcl``
      - swaps LVT and SLVT cells to RVT of the same footprint where setup keeps 15 ps and hold 10 ps, on OpenRCX parasitics; no cell or wire moves (method in ``runs/vt_trial.rst``)
-   * - ``5_2_via_repair``
-     - ``flow/via_repair.tcl``
-     - M7-M8 supply arrays whose end cut lacks 11 nm of M7 at a strap's end replaced by arrays one row shorter, then every array checked again (run ``signoff-5``)
    * - ``5_3_fill``
      - ``flow/fill.tcl``
      - fillers of each threshold's implant, RVT included
@@ -650,7 +678,7 @@ Not done yet
 ------------
 
 - The stage-slack report finds two stages over 80 ps on the routed design of ``signoff-5``: the error history (236 ps) and the early decision (222 ps). The path metrics came to 78.9 ps.
-- pdngen's trimming of the M7 straps is mended by the via repair stage after routing rather than avoided in ``flow/pdn.tcl``.
+- The grid of ``grid-edge`` has been built and checked at the grid stage only. It has not yet been through routing and sign-off.
 - Detailed routing takes about 100 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
 - The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,757 of them after the tree in ``signoff-5``.
 - Decap cells are not placed, because the fill stage runs after routing.

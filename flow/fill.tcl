@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input_stage 5_2_via_repair
+set input_stage 5_2_vt_recovery
 source flow/open_stage.tcl
 
 # FILL

@@ -36,7 +36,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 5.376 -of
 # 2.7 um, and the M9 pairs span the core from edge to edge (the first and last pairs about 5 um from its sides).
 # With 21.6 um pitches for both, the last pairs ended 16 um short of the north edge and 17 um short of the east edge,
 # and run signoff-4 read 4.3% (VDD) and 5.7% (VSS) of drop at the SRAMs of the east column.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.5
+# The M8 pairs stop at the last one that fits whole under the core's north edge. Left to itself, pdngen adds the VSS
+# strap of one more pair alone there, and trims the VSS straps of M7 to that strap's top edge, 4 nm past their last V7
+# cut where the rules want 11 nm of M7.
+set m8_width 1.6
+set m8_spacing 1.1
+set m8_offset 0.5
+set core_height [expr {double([$core dy]) / $units}]
+set m8_pairs [expr {int(($core_height - $m8_offset - $m8_width / 2 - $m8_spacing - $m8_width) / 5.4) + 1}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch 5.4 -offset $m8_offset \
+  -number_of_straps $m8_pairs
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -89,6 +98,72 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+}
+
+# V7 enclosure at the M7 strap ends
+# pdngen's M7-M8 arrays carry no M7 of their own beyond the cuts, so a strap that pdngen trims to an M8 strap's edge
+# leaves its end cut 4 nm from its end. The rules want 11 nm of M7 at both ends along the strap (V7.M7.EN.1), so
+# every array is measured against its strap here, before routing builds on the grid.
+set v7 [$tech findLayer V7]
+set enclosure [expr {round(0.011 * $units)}]
+set short 0
+foreach net_name {VDD VSS} {
+  set straps {}
+  set arrays {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        if {[$box getTechLayer] eq $m7} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[$via getBottomLayer] eq $m7} {
+        lappend arrays [list $box $via]
+      }
+    }
+  }
+  foreach array $arrays {
+    lassign $array box via
+    lassign [$box getViaXY] x y
+    set cuts {}
+    foreach cut [$via getBoxes] {
+      if {[$cut getTechLayer] eq $v7} {
+        lappend cuts [list [expr {$x + [$cut xMin]}] [expr {$y + [$cut yMin]}] [expr {$x + [$cut xMax]}] \
+          [expr {$y + [$cut yMax]}]]
+      }
+    }
+    if {[llength $cuts] == 0} {
+      utl::error FLW 114 "$net_name M7-M8 array at ([expr {double($x) / $units}], [expr {double($y) / $units}])\
+        has no V7 cut"
+    }
+    set low [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 1}]]
+    set high [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 3}]]
+    set left [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]
+    set right [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 2}]]
+    set margin -1
+    foreach strap $straps {
+      lassign $strap x_min y_min x_max y_max
+      if {$left >= $x_min && $right <= $x_max && $low >= $y_min && $high <= $y_max} {
+        set margin [expr {min($low - $y_min, $y_max - $high)}]
+        break
+      }
+    }
+    if {$margin < $enclosure} {
+      if {$short < 5} {
+        puts "$net_name M7-M8 array at ([expr {double($x) / $units}], [expr {double($y) / $units}]):\
+          [expr {$margin < 0 ? "on no M7 strap" : "[expr {1000 * $margin / $units}] nm of M7 beyond its end cut"}]"
+      }
+      incr short
+    }
+  }
+}
+if {$short > 0} {
+  utl::error FLW 115 "$short M7-M8 arrays have an end cut less than 11 nm from the end of their M7 strap"
 }
 
 # Every supply pin on its net, and the grid joined to the macros and taps

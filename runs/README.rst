@@ -138,6 +138,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - 0
      - cells 64,517 (56.7%), die 179.28 x 112.86 um
      - `signoff_5`_
+   * - ``grid-edge``
+     - aeab73e, floorplan and final databases of ``signoff-5``, grid stage and grids rebuilt by hand
+     - grid stage with its enclosure check, static drop with sign-off's drop script, 15 grids
+     -
+     -
+     -
+     -
+     -
+     - drop 0.87% (VDD), 1.14% (VSS), no short V7 enclosure on the grid kept
+     - `grid_edge`_
    * - ``scan-enable-sta``
      - aeab73e, routed database of ``signoff-5``
      - OpenROAD STA of the shift mode with ``scan_en`` free, SS and FF
@@ -198,4 +208,5 @@ Each square of 1.08 um is drawn in the unit with the most cell area in it, or in
 .. _signoff_4: signoff_4.rst
 .. _grid_trial: grid_trial.rst
 .. _signoff_5: signoff_5.rst
+.. _grid_edge: grid_edge.rst
 .. _scan_enable: scan_enable.rst

@@ -69,9 +69,9 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``flow/floorplan.tcl``, frozen outline
      - ``RDCH_DIE_WIDTH`` of 179.30 um (core off the site grid), and of 110.16 um (core 39% short of 53%), on the synthesized netlist of ``signoff-4``
      - FLW-0112 and FLW-0113, the stage stops
-   * - ``flow/via_repair.tcl``
-     - the stage with its replacement left out, on the Vt-recovered database of ``signoff-5``
-     - ``FLW-0123 29 M7-M8 arrays have a cut less than 11 nm from an M7 strap's end``, the stage stops
+   * - ``flow/pdn.tcl``, V7 enclosure at the M7 strap ends
+     - the grid stage with the M8 pairs of ``signoff-5`` (``-number_of_straps`` left out), on the floorplan database of ``signoff-5``
+     - ``FLW-0115 29 M7-M8 arrays have an end cut less than 11 nm from the end of their M7 strap``, the stage stops
    * - testbench
      - a flipped expected bit, a short vector file, a missing run folder, an RTL copy with ``dec_rel[5]`` inverted or ``apb_pslverr`` forced high, a short watchdog
      - BENCH FAIL in each

@@ -187,8 +187,10 @@ Two rules of the kit are met by setting the via pitch:
 
 The platform gives M8 and M9 no resistance, which stops any drop analysis. Every stage therefore sets 8.4e-3 and 8.9e-3 (the extraction rules' figures) for them.
 
-The budget for static drop is 3% per rail, with 3 mW for each 256x32 and 4 mW for each 128x64, fed from the M9 straps.
-Run ``signoff-4`` had M8 and M9 at a 21.6 um pitch, repeated from the core's lower left, so the last M8 pair ended 16 um short of the north edge and the last M9 pair 17 um short of the east edge, and the SRAMs of the east column drew their 4 mW each through M5 and M7 straps: it read 4.33% on VDD and 5.73% on VSS at ``u_sova.bank2``.
+The budget for static drop is 3% per rail, fed from the M9 straps.
+Sign-off's drop analysis takes each SRAM's power from its Liberty at the workload's activity and adds the figure per macro of ``signoff/rdch.limits.toml`` (3 mW for each 256x32 and 4 mW for each 128x64).
+In run ``signoff-5`` that gave 5.8 mW for each 256x32 (2.8 mW from the Liberty) and 6.9 mW for each 128x64 (2.9 mW), about 8.3 mA and 9.8 to 9.9 mA at 0.70 V, and 44.0 mW for the seven, of which 20.0 mW came from the Liberty.
+Run ``signoff-4`` had M8 and M9 at a 21.6 um pitch, repeated from the core's lower left, so the last M8 pair ended 16 um short of the north edge and the last M9 pair 17 um short of the east edge, and the SRAMs of the east column drew their 6.9 mW each (the same split as in ``signoff-5``) through M5 and M7 straps: it read 4.33% on VDD and 5.73% on VSS at ``u_sova.bank2``.
 In run ``grid-trial`` (see ``runs/``) the grid was then tried on a copy of that run's final database (signal wires removed, grid rebuilt by pdngen, sign-off's drop script with the same instance powers and the new M9 straps as sources); that procedure gave back the run's 4.33% and 5.73% on the old grid.
 
 .. list-table::
@@ -303,7 +305,7 @@ Each mode file sets its clocks and the scan enable, sources ``constraints/rdch_c
      - 1,000 ps
      - 4,000 ps
      - 30 ps (clk), 120 ps (pclk)
-     - free
+     - free, against ``clk``, hold only
      - as in ``rdch_func.sdc``
 
 Hold uncertainty is 8 ps on both clocks in every mode.
@@ -337,15 +339,24 @@ The common file sets:
    * - ``apb_*``
      - pclk
      - 1,800 ps in and out
-   * - ``scan_en``, ``scan_in*``
+   * - ``scan_en``
+     - clk
+     - 400 ps in, held at 0 by case analysis
+   * - ``scan_in[0]`` to ``scan_in[12]``
      - clk
      - 400 ps in
-   * - ``scan_out*``
+   * - ``scan_in[13]`` to ``scan_in[15]``
+     - pclk
+     - 400 ps in
+   * - ``scan_out[0]`` to ``scan_out[12]``
      - clk
+     - 500 ps out
+   * - ``scan_out[13]`` to ``scan_out[15]``
+     - pclk
      - 500 ps out
 
 Every minimum delay is 0.
-In shift mode the tester drives and samples every port 4,000 ps (40% of the period) after the mean clock arrival, against the same clock as in functional mode.
+In shift mode the tester drives and samples every port 4,000 ps (40% of the period) after the mean clock arrival, against the same clock as in functional mode, and ``scan_en`` against both clocks (see `Scan enable`_).
 
 Every exception has its reason in a comment right above it:
 
@@ -363,8 +374,10 @@ Scan enable
 In shift mode ``scan_en`` has the tester's budget of 4,000 ps (maximum) and 0 (minimum) against both ``clk`` and ``pclk``, because it reaches the registers and chains of both domains.
 Two false paths keep each clock's copy at that clock's own endpoints, since otherwise the 1,000 ps crossing bound would apply to a tester input.
 The rise of ``scan_en`` after capture must reach ``scan_out`` before the tester samples the first bit of the unload, so the path through the chain-end gates stays timed, with the 2,000 ps that the input and output budgets leave.
+The flow's SDC times ``scan_en`` against ``clk`` only and for hold only, so the flow does not repair its hold at the ``pclk`` registers.
 
-The scan ports of chains 0 to 12 are timed against ``clk`` and those of chains 13 to 15 against ``pclk``.
+Run ``scan-enable-sta`` (see ``runs/``) timed the shift mode on the routed database of ``signoff-5``. The worst setup from ``scan_en`` was +1,590.7 ps at SS (to ``scan_out[15]`` through a chain-end gate) and the worst hold +3.7 ps at FF (at an SE pin), on a tree of 151 buffers with no slew, capacitance or fanout violation.
+The sign-off command has not yet been run on this shift SDC.
 
 Flow
 ----
@@ -471,6 +484,7 @@ Two ``pclk`` chains would have narrowed the spread between the domains, but they
 The ``pclk`` chains take the highest indices.
 The SDC times the ports of chains 13 to 15 against ``pclk`` and the others against ``clk``, with 400 ps in and 500 ps out in ``func`` and 4 ns in ``shift``.
 The stage stops when a scan port is timed on another clock than its chain, so a new split must be carried into the SDC.
+The chain report of run ``signoff-5`` gives the split below.
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +494,9 @@ The stage stops when a scan port is timed on another clock than its chain, so a 
      - chains
      - lengths
    * - ``clk``
-     - 5,429
+     - 5,401
      - 0 to 12
-     - 8 of 418, 5 of 417
+     - 7 of 415, 6 of 416
    * - ``pclk``
      - 944
      - 13 to 15
@@ -606,11 +620,11 @@ The banks held to 0 to 80 ps are the following, for both readers where each read
 
 - the interpolator products and output ``z``
 - every equalizer chain register (taps 1 to ``EQ_TAPS`` - 1, with ``EQ_TAPS`` read from ``rtl/rdch.sv``) and the partial sum
-- the error history, both prediction terms and the branch metrics
-- the path metrics and the early decision (whose stage opens with the pairwise comparisons since commit aeab73e)
+- the prediction history (``u_npbm.history``), the prediction (``u_npbm.prediction``) and the branch metrics
+- the path metrics and the early decision, whose bank holds ``u_acs.early_bit`` and each reader's ``u_fe*.u_timing.newest_product``, formed from ``early_next`` in the same best-state stage
 - the TED target products and partial error, the proportional and increment terms, the integrator and the phase register
 
-The window (with the input register), the regressor lines, the TED's delayed copies (``p_delay1``, ``g0_product_prev``, ``g0_product_old``, ``g1_product_prev``, ``early_prev``) and the LMS update (``y_sum``, the error candidates and sign, the coefficient stores) are listed with their slack and not judged.
+The window (with the input register), the regressor lines, the TED's delayed copies (``p_delay1``, ``g0_product_prev``, ``g1_product_prev``, ``early_prev``) and the LMS update (``y_sum``, the error candidates, halves and sign, the coefficient stores) are listed with their slack and not judged.
 The delayed copies only align the TED's inputs with the early decisions, so they are storage like the window.
 The LMS update is neither on the loop's data path nor on the equalizer's, and the ACS word and relative metrics, which only feed the backward pass, are not listed.
 A pattern that matches no register stops the report, and so does a chain register outside the taps listed.
@@ -677,7 +691,7 @@ Make targets
 Not done yet
 ------------
 
-- The stage-slack report finds two stages over 80 ps on the routed design of ``signoff-5``: the error history (236 ps) and the early decision (222 ps). The path metrics came to 78.9 ps.
+- The stage-slack report found two stages over 80 ps on the routed design of ``signoff-5``, the error history (236 ps) and the early decision (222 ps), and the path metrics at 78.9 ps. Commit 7d1a56d replaced the error history and the two prediction banks by ``history`` and ``prediction`` and moved the TED's newest term into the early decision's stage. The report has not yet been run on a design with these banks.
 - The grid of ``grid-edge`` has been built and checked at the grid stage only. It has not yet been through routing and sign-off.
 - Detailed routing takes about 100 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
 - The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,757 of them after the tree in ``signoff-5``.

@@ -159,7 +159,7 @@ Reader 0's two sample banks sit in the north-west corner and reader 1's in the s
 The front ends sit east of the banks, then the equalizer across the full height, then branch metrics and ACS.
 The three traceback banks form a column at the east edge with their pins facing west, next to the ``dec_`` pins.
 The register file sits at the north centre under the ``apb_`` and ``fmt_`` pins, and the scan pins are on the south edge.
-Signals route on M1 to M7 with every third M7 track left to the SoC, and M8 and M9 carry power.
+Signals route on M2 to M7, with M1 used only inside the cells and every third M7 track left to the SoC, and M8 and M9 carry power.
 The clock tree starts at the north-centre ``clk`` pin, with the SRAM clock pins on the register tree.
 The implementation notes give the derivation, the grid and the flow.
 

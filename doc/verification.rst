@@ -148,8 +148,8 @@ Runs
 ----
 
 Every run starts with both resets, writes the configuration and waits until XFER_STATUS reads zero.
-The durations are run times of the bench as the sign-off bench check builds it with Verilator (``--timing``, one thread), one run at a time, all eleven runs together 4.0 s.
-In the sign-off bench check (``--only lock,design,bench``) on a loaded machine the eleven runs took 5.3 s of simulation, and the check reported 48 s, which also counts the Verilator build.
+The durations are run times of the bench as the sign-off bench check builds it with Verilator (``--timing``, one thread), one run at a time. Before ``align`` was added, the eleven runs took 4.0 s together.
+In the sign-off bench check (``--only lock,design,bench``) on a loaded machine those eleven runs took 5.3 s of simulation, and the check reported 48 s, which also counts the Verilator build.
 The design check before it took 31 s.
 With ``align`` added, the bench check (``--only bench``) on a loaded machine gave 5.5 s of simulation for the twelve runs, against 4.6 s for the eleven runs just before, and ``align`` took 0.6 s.
 
@@ -328,7 +328,8 @@ Not covered: replay, a reset of one clock domain alone (``reset_clk`` and ``rese
 Coverage
 --------
 
-The sign-off tool's coverage check counts the RTL lines and branches that the eleven runs reach, with the instances of a module taken as one, and needs 90% of each.
+The sign-off tool's coverage check counts the RTL lines and branches that the bench runs reach, with the instances of a module taken as one, and needs 90% of each.
+The figures below are those of the eleven runs before ``align`` on the RTL of aeab73e.
 The previous vector set reached 968 of 986 lines (98.2%) and 420 of 434 branches (96.8%).
 The sixteen entries of its uncovered list were the COEF_NOW read path, saturations that no run drove, and the two branches argued below.
 We added the phases below, and the check now reaches 985 of 986 lines (99.9%) and 432 of 434 branches (99.5%) in 50 s.
@@ -422,7 +423,7 @@ With the limit phases of the coverage section it catches 29 of 30 and 18 of 20 w
 Mutant 7 is rare even at the weak target.
 Replays of the backward pass with this change, on ACS words of model runs at g0 = g1 = 2 with 7,500 to 9,500 valid bits each, changed 1 to 11 valid bits per run, so a new vector set must be put through the mutant check again before its figures are quoted.
 
-The draw depends on the RTL, and it changed with commit aeab73e, which moved the ACS comparisons and declared ``first`` packed.
+The draw depends on the RTL, and it changed with commit aeab73e, which moved the ACS comparisons and declared the branch-metric bank then named ``first`` packed.
 The new draw catches 29 of 30 and 19 of 20.
 Its survivors are 31 and 107, the row-39 load of the old draw's 108, and the old draw's 93 is no longer drawn.
 By the arguments below, none of the three changes a port under any input, and the bars allow for them.
@@ -433,7 +434,7 @@ By the arguments below, none of the three changes a port under any input, and th
   A detection in cycle ``h`` needs ``run`` in cycle ``h`` and makes ``h - 8`` the first data sample, so eight more samples of the sector run after it.
   A wrapped replay whose first sample is its only one was aborted, and the live sector that follows runs from two cycles later.
   Either way ``run_line`` holds a running sample in the cycle of that flag, and ``idle`` stays low.
-* 93, ``rdch_npbm.sv`` line 85, the load of ``first[0]`` enabled in reset too.
+* 93, ``rdch_npbm.sv`` line 85 before aeab73e, the load of ``first[0]`` (the newer prediction term of that RTL) enabled in reset too.
   During a reset ``first[0]`` then takes the prediction instead of 0.
   From the second reset cycle on ``cfg`` holds its defaults and the prediction is 0, so only a one-cycle reset leaves a difference.
   After it the target, predictors and coefficients stay at zero until a transfer lands, so every branch metric is 0 except branches 0 and 1 for one step, and the path metrics are equal again within three steps.
@@ -443,6 +444,9 @@ By the arguments below, none of the three changes a port under any input, and th
   The extra load comes at pass phase 88 of a period in which buffer 0 is read, after its entries 78 and 79 were read at phases 78 and 79.
   In the next period the fill of buffer 0 rewrites the row at phase 88, before they are read again.
   The same holds for rows 0 to 42 of either buffer, and from row 43 on the extra load comes before the read.
+
+Commit 7d1a56d replaced the branch-metric registers ``error_prev``, ``first`` and ``second`` by ``history`` and ``prediction``, and the TED's ``g0_product_old`` by ``newest_product``, so the draw changes again.
+The mutant and coverage checks have not yet been run on that RTL.
 
 Regenerating
 ------------

@@ -73,7 +73,7 @@ Everything not named is the grid of ``signoff-4``: M5 0.12 um and M6 0.288 um st
 Reading
 -------
 
-- Every trial's worst node that was looked at sat on a 128x64 SRAM of the east column, which draws 4 mW (5.7 mA) from 16.7 x 21.6 um.
+- Every trial's worst node that was looked at sat on a 128x64 SRAM of the east column, which drew 6.9 mW in the drop script of ``signoff-4`` (2.9 mW from its Liberty at the workload's activity and 4 mW per macro from ``signoff/rdch.limits.toml``), about 9.9 mA at 0.70 V from 16.7 x 21.6 um.
 - The top straps' spacing alone (b1) brought the drop under the limit with little margin; the straps over the macros (b4, b5) and M8 at the pitch of M6 (b6) took most of the rest.
 - M8 at 5.4 um keeps every path along a 32 nm M7 strap (12.5 ohm/um) under 2.7 um before it reaches M8.
 - b8 is kept: it leaves M5 straps 2.16 um apart over the SRAMs, so more M5 tracks stay free over them than in b6, for less than 0.1 point more drop.

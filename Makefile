@@ -30,7 +30,7 @@ define stage
 	  -- $(5) $(if $(6),$(6),$(OPENROAD)) flow/$(2).tcl
 endef
 
-.PHONY: synth floorplan place cts route final signoff scan-shift ci-flow check-floorplan early orfs-synth
+.PHONY: synth floorplan place cts route final signoff scan-shift ci-flow ci-place check-floorplan early orfs-synth
 
 # SYNTHESIS
 synth:
@@ -94,9 +94,11 @@ scan-shift:
 	scripts/scan_shift $(RDCH_BUILD)/results/6_final.v $(RDCH_BUILD)/reports/scan_chains.txt
 
 # CHECKS
-ci-flow: floorplan
-	$(call stage,3_1_global_place,global_place,2_5_pdn,flow/scan_stitch.tcl)
+ci-flow: ci-place
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb LEGALIZED=0
+
+ci-place: floorplan
+	$(call stage,3_1_global_place,global_place,2_5_pdn,flow/scan_stitch.tcl)
 
 PLACED ?= $(RDCH_BUILD)/results/3_3_detail_place.odb
 LEGALIZED ?= 1
@@ -121,13 +123,35 @@ vectors:
 unit-picture:
 	scripts/unit_picture --db $(RDCH_BUILD)/results/6_final.odb --out runs/floorplan_units.png
 
-# What CI runs: the function checks, the loop latency, the flow through global placement,
-# the early sign-off run on that database and the floorplan and scan check (inside ci-flow)
+# What CI runs: the function checks, the loop latency, the flow through global placement, then the floorplan and scan
+# check and the early sign-off run on that database.
+# The function checks and the latency report read only the RTL, so they run beside synthesis, which is one thread for
+# most of its time. The last two only read the placed database and also run side by side. Each step's output is held
+# in build/ci and printed at the end. Every step runs even when one before it failed, and the target fails at the end
+# if any did.
+CI_LOGS = build/ci
+CI_PLACED = $(RDCH_BUILD)/results/3_1_global_place.odb
+
 ci:
-	signoff run signoff/rdch.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) --no-print-directory latency
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory early PLACED=$(RDCH_BUILD)/results/3_1_global_place.odb
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@failed=""; \
+	signoff run signoff/rdch.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci \
+	  > $(CI_LOGS)/function.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory latency > $(CI_LOGS)/latency.log 2>&1 & latency=$$!; \
+	if $(MAKE) --no-print-directory ci-place; then \
+	  $(MAKE) --no-print-directory check-floorplan PLACED=$(CI_PLACED) LEGALIZED=0 > $(CI_LOGS)/floorplan.log 2>&1 & floorplan=$$!; \
+	  $(MAKE) --no-print-directory early PLACED=$(CI_PLACED) > $(CI_LOGS)/early.log 2>&1 || failed="$$failed early"; \
+	  wait $$floorplan || failed="$$failed check-floorplan"; \
+	else \
+	  failed="$$failed ci-place"; \
+	fi; \
+	wait $$checks || failed="$$failed function"; \
+	wait $$latency || failed="$$failed latency"; \
+	for step in function latency floorplan early; do \
+	  test -f $(CI_LOGS)/$$step.log && { echo "== $$step"; cat $(CI_LOGS)/$$step.log; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
+	echo "make ci: every step passed"
 
 include flow/views.mk
 include flow/reports.mk

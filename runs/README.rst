@@ -158,6 +158,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      -
      - ``scan_en`` tree of 151 buffers, 6,533 loads
      - `scan_enable`_
+   * - ``ci-time``
+     - aeab73e, flow of ea8065d with the parallel ``make ci``, from a clean clone
+     - ``.ci/run`` through global placement and the early run, 1,406 s against 1,524 s
+     - -35.5 (global placement)
+     - -2,372
+     - not run
+     - not run
+     - not run
+     - design area 10,509 um2 (54%), the same databases as the 6a867b7 rehearsal
+     - `ci_time`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -210,3 +220,4 @@ Each square of 1.08 um is drawn in the unit with the most cell area in it, or in
 .. _signoff_5: signoff_5.rst
 .. _grid_edge: grid_edge.rst
 .. _scan_enable: scan_enable.rst
+.. _ci_time: ci_time.rst

@@ -35,12 +35,9 @@ set_output_delay {*}$pclk_outside -max 4000 $pclk_scan_outputs
 set_output_delay {*}$pclk_outside -min 0 $pclk_scan_outputs
 
 # SCAN ENABLE
-# scan_en reaches the flops and clock gates of both clocks, so it carries the tester's budget against each
+# The tester drives scan_en on its one shift clock, referred here to clk like the other tester inputs of chains 0 to 12
 set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
-# Each clock's copy of scan_en is checked only at that clock's registers and chain ends. Otherwise the crossing bound
-# of one clk period would apply to a tester input that each clock samples on its own.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en also reaches the pclk flops, clock gates and chain ends, where the one-clk-period crossing bound would hold a
+# tester input to 1 ns. It gets the shift period there instead, and the crossing's hold exception stands.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks pclk]

@@ -356,7 +356,7 @@ The common file sets:
      - 500 ps out
 
 Every minimum delay is 0.
-In shift mode the tester drives and samples every port 4,000 ps (40% of the period) after the mean clock arrival, against the same clock as in functional mode, and ``scan_en`` against both clocks (see `Scan enable`_).
+In shift mode the tester drives and samples every port 4,000 ps (40% of the period) after the mean clock arrival, against the same clock as in functional mode, and ``scan_en`` against ``clk`` (see `Scan enable`_).
 
 Every exception has its reason in a comment right above it:
 
@@ -371,10 +371,11 @@ Scan enable
 - In functional mode it is held at 0 by case analysis, so only the D paths and the clock gates' own enables are timed.
 - In shift mode it is free, because a tester moves it between shift and capture on the shift clock. Every scan flop is then timed on both SI (shift) and D (capture) at 100 MHz, and ``scan_en`` itself is timed at the SE pins, at the clock gates' test enables and through the chain-end gates to ``scan_out``.
 
-In shift mode ``scan_en`` has the tester's budget of 4,000 ps (maximum) and 0 (minimum) against both ``clk`` and ``pclk``, because it reaches the registers and chains of both domains.
-Two false paths keep each clock's copy at that clock's own endpoints, since otherwise the 1,000 ps crossing bound would apply to a tester input.
+In shift mode ``scan_en`` has the tester's budget of 4,000 ps (maximum) and 0 (minimum) against ``clk``, like the other tester inputs of chains 0 to 12.
+Its paths into the ``pclk`` flops, clock gates and chain ends are a crossing, where the 1,000 ps bound between the clocks would hold a tester input to 1 ns, so a ``set_max_delay -ignore_clock_latency`` of one shift period (10,000 ps) from ``scan_en`` to ``pclk`` replaces it there, and the crossing's hold exception stands.
+Sign-off accepts a bound on a crossing but not a false path: a first version with the budget against both clocks and a false path for each clock's copy into the other domain failed its ``constrained`` and ``exceptions`` checks on the placed database.
 The rise of ``scan_en`` after capture must reach ``scan_out`` before the tester samples the first bit of the unload, so the path through the chain-end gates stays timed, with the 2,000 ps that the input and output budgets leave.
-The flow's SDC times ``scan_en`` against ``clk`` only and for hold only, so the flow does not repair its hold at the ``pclk`` registers.
+The flow's SDC times ``scan_en`` against ``clk`` only and for hold only, so the flow does not repair its hold at the ``pclk`` registers, and shift mode does not time that hold either.
 
 Run ``scan-enable-sta`` (see ``runs/``) timed the shift mode on the routed database of ``signoff-5``. The worst setup from ``scan_en`` was +1,590.7 ps at SS (to ``scan_out[15]`` through a chain-end gate) and the worst hold +3.7 ps at FF (at an SE pin), on a tree of 151 buffers with no slew, capacitance or fanout violation.
 The sign-off command has not yet been run on this shift SDC.
@@ -561,7 +562,7 @@ Every session checks what it wrote and stops the target on a fault. A faulty vie
      - every port as a pin, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, each output of the fast model faster than in the slow one, and a clean read by OpenSTA
    * - ``build/views/rdch_func.sdc``, ``rdch_shift.sdc``
      - ``flow/mode_sdc.tcl``: ``write_sdc`` after reading the committed mode SDC, with both corners loaded as in the flow
-     - the mode's clock periods, ``scan_en`` held at 0 in func and with a minimum and a maximum delay against both clocks in shift, a minimum and a maximum delay on every port but the clocks, and every kind of constraint that the committed files set
+     - the mode's clock periods, ``scan_en`` held at 0 in func and in shift with a minimum and a maximum delay against ``clk`` and the shift-period bound into ``pclk``, a minimum and a maximum delay on every port but the clocks, and every kind of constraint that the committed files set
 
 Notes on the views:
 

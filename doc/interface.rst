@@ -177,7 +177,7 @@ Budgets count from the mean clock arrival at the port registers.
 
 Chains 0 to 12 hold the clk flops and chains 13 to 15 the pclk flops, so in both modes each chain's ports belong to the clock of its chain. Every chain inverts (the scan flops have only QN), so a chain of odd length returns its data inverted.
 In functional operation ``scan_en`` must be held low. The functional constraints give it the 400 ps budget against clk and hold it at 0 by case analysis.
-Shift runs at 100 MHz with ``scan_en`` high, and the tester moves ``scan_en`` between shift and capture on the shift clock. It drives ``scan_en`` and the scan inputs and samples the scan outputs 4 ns from the mean clock arrival, ``scan_en`` against both clocks.
+Shift runs at 100 MHz with ``scan_en`` high, and the tester moves ``scan_en`` between shift and capture on the shift clock. It drives ``scan_en`` and the scan inputs and samples the scan outputs 4 ns from the mean clock arrival, ``scan_en`` against ``clk``, and ``scan_en`` must settle at the ``pclk`` flops within one shift period.
 
 The two readers must reach the block aligned to the same bit within 0.3 sample, because each reader's timing loop works inside its own window and the equalizer adds both partial sums with their main taps at the same index.
 The window's three samples must also hold the drift over a sector (0.8 sample at 20 ppm over 40,000 cycles) and the distance at which acquisition settles from the centre.

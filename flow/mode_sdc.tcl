@@ -27,7 +27,7 @@ if {[regexp {\[WARNING STA-[0-9]+\][^\n]*(not found|no valid objects)[^\n]*} $sd
 write_sdc -no_timestamp $views/rdch_$mode.sdc
 
 # CHECKS
-# Both clocks with the mode's periods, scan_en held in func and timed against both clocks in shift, a budget on each
+# Both clocks with the mode's periods, scan_en held in func and timed in shift (against clk, bounded into pclk), a budget on each
 # edge of every port but the clocks, and every kind of constraint that the committed files give
 set handle [open $views/rdch_$mode.sdc]
 set text [read $handle]
@@ -54,12 +54,13 @@ if {$mode eq "shift"} {
       lappend scan_enable_delays $clock-$bound
     }
   }
-  foreach clock {clk pclk} {
-    foreach bound {min max} {
-      if {"$clock-$bound" ni $scan_enable_delays} {
-        lappend errors "scan_en has no $bound delay against $clock"
-      }
+  foreach bound {min max} {
+    if {"clk-$bound" ni $scan_enable_delays} {
+      lappend errors "scan_en has no $bound delay against clk"
     }
+  }
+  if {![regexp {set_max_delay -ignore_clock_latency\\\s+-from \[get_ports \{scan_en\}\]\\\s+-to \[get_clocks \{pclk\}\] 10000\.0+\n} $text]} {
+    lappend errors "scan_en has no shift-period bound into pclk"
   }
 }
 set budgets {}

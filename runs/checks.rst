@@ -81,6 +81,9 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``scripts/unit_picture``
      - a missing database, a truncated one, and copies of the final database of ``signoff-5`` without ``u_sova.bank1.u_macro``, with the unit prefixes taken off every cell and net, and with ``u_npbm`` renamed ``u_bm``
      - ``UNIT PICTURE FAIL: ... does not exist``, ``... lacks the SRAMs u_sova.bank1.u_macro``, ``54113 of 54113 unit cells (100.0%) are tied to no unit by name or connection, over 1%`` and ``530 named cells are in no unit``, exit 1 in each, and odb's reader stops on the truncated file (exit 134)
+   * - ``flow/mode_sdc.tcl``, shift mode
+     - the shift SDC of commit 76a68cf (``scan_en`` against both clocks with two false paths and no bound into ``pclk``), on the final database of ``signoff-5``
+     - ``scan_en has no shift-period bound into pclk``, FLW-0232
 
 The clean clone of commit 762cb16 then ran ``.ci/run`` with an empty home folder in 23 minutes: lock, design, bench and mutants passed, the latency report passed, the floorplan check gave 58 passed and 0 failed after global placement, and the early sign-off run ended in SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
 

@@ -2,7 +2,7 @@ Scan enable in shift mode (scan-enable-sta)
 ===========================================
 
 Until this run both sign-off modes held ``scan_en`` by case analysis, so its tree and its paths to the SE pins, the clock gates' test enables and the chain-end AND gates were timed in neither mode.
-The shift mode now leaves ``scan_en`` free, with the tester's budget of 4,000 ps against both ``clk`` and ``pclk`` and a false path for each clock's copy into the other domain.
+The shift mode now leaves ``scan_en`` free. This run timed a first version with the tester's budget of 4,000 ps against both ``clk`` and ``pclk`` and a false path for each clock's copy into the other domain.
 Shift (SE high) and capture (SE low) are then both timed at 100 MHz.
 
 We timed the shift mode on the routed database of run ``signoff-5`` (``6_final.odb`` with its ``6_final.spef``), with OpenROAD at SS and FF on the flow's one set of parasitics, LVT, SLVT and RVT Liberty read, and the clocks propagated.
@@ -73,3 +73,8 @@ Not checked
 - The flow SDC keeps ``scan_en`` against ``clk`` only, so the flow does not repair its hold at the pclk registers. The shift mode times it there, and it met at both corners in this run.
 
 The shift check of ``flow/mode_sdc.tcl`` was run on the old shift SDC, where it stopped with FLW-0232 on three faults (``scan_en is held at 1`` and no minimum or maximum delay against ``pclk``), and it passed on the new one (166 ports with budgets).
+
+Sign-off's early run on a placed database (``signoff run --early``) then failed that first version in ``constrained`` (no bound on the crossing paths through ``scan_en``, 947 endpoints into ``pclk`` and 5,682 into ``clk``) and ``exceptions`` (both false paths match no path), since sign-off wants a bound on a crossing and takes a false path as removing it.
+The committed shift SDC therefore refers ``scan_en`` to ``clk`` alone and bounds its paths into ``pclk`` by one shift period with ``set_max_delay -ignore_clock_latency 10000``; the same early run then passed ``sdc``, ``constrained`` and ``exceptions``.
+The hold of ``scan_en`` at the ``pclk`` registers now falls under the crossing's hold exception and is not timed, and the setup figures above for the ``pclk`` endpoints were taken with the first version.
+The closing run's sign-off times the committed version.

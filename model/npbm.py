@@ -32,7 +32,8 @@ class Npbm:
         # History starts at the term of a zero error
         level = target_levels(cfg) if cfg is not None else [[0, 0], [0, 0]]
         self.history = [32 * level[(branch >> 3) & 1][(branch >> 2) & 1] for branch in range(16)]
-        self.prediction = [0] * 16
+        self.first = [0] * 8
+        self.second = [0] * 16
         self.bm = [0] * 16
 
     def outputs(self):
@@ -52,26 +53,26 @@ class Npbm:
         # BRANCH METRICS OF THIS y
         next_bm = [0] * 16
         for branch in range(16):
-            value = 32 * y - self.prediction[branch]
+            value = 32 * y - self.first[branch >> 1] - self.second[branch]
             next_bm[branch] = min(63, (abs(value) + 16) >> 5)
 
         # TERMS OF LATER METRICS
-        # error[b][c]          = y - t(b, c)
-        # history[2s+d]        = pred2[s] error[b2][d] + 32 t(b0, b1), used two cycles on
-        # prediction[2s+d]     = pred1[s] error[b1][b2] + history[2s+d], used one cycle on
+        # error[b][c]   = y - t(b, c)
+        # first[s]      = pred1[s] error[b1][b2], used one cycle on
+        # history[2s+d] = pred2[s] error[b2][d] + 32 t(b0, b1), copied to second and used two cycles on
         error = [[y - level[newer][older] for older in range(2)] for newer in range(2)]
+        next_first = [0] * 8
         next_history = [0] * 16
-        next_prediction = [0] * 16
         for state in range(8):
             b0 = (state >> 2) & 1
             b1 = (state >> 1) & 1
             b2 = state & 1
+            next_first[state] = pred1[state] * error[b1][b2]
             for origin in range(2):
-                branch = 2 * state + origin
-                next_history[branch] = pred2[state] * error[b2][origin] + 32 * level[b0][b1]
-                next_prediction[branch] = pred1[state] * error[b1][b2] + self.history[branch]
+                next_history[2 * state + origin] = pred2[state] * error[b2][origin] + 32 * level[b0][b1]
 
         # COMMIT
         self.bm = next_bm
+        self.second = list(self.history)
+        self.first = next_first
         self.history = next_history
-        self.prediction = next_prediction

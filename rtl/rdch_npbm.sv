@@ -59,30 +59,34 @@ module rdch_npbm (
   end
 
   // PREDICTION TERMS
-  // Each y feeds the older term of the metrics two cycles on and the newer term one cycle on. The older
-  // term is formed with its target when y arrives and waits in history, and the newer term is added
-  // to it a cycle later, so the metric stage holds one subtraction, the magnitude and the rounding.
+  // The older term and its target are formed as y arrives and wait one cycle in a copy, and the newer term is formed
+  // a cycle later, so the metric stage holds one add tree, the magnitude and the rounding.
+  logic [7:0][15:0] first;
   logic signed [16:0] history [16];
-  logic signed [17:0] prediction [16];
+  logic signed [16:0] second [16];
 
   for (genvar s = 0; s < 8; s++) begin : g_state
     localparam int B0 = (s >> 2) & 1;
     localparam int B1 = (s >> 1) & 1;
     localparam int B2 = s & 1;
 
-    logic signed [15:0] newer_product;
-
-    assign newer_product = 16'(predict(cfg.pred1[s], error[B1][B2]));
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        first[s] <= '0;
+      end else begin
+        first[s] <= 16'(predict(cfg.pred1[s], error[B1][B2]));
+      end
+    end
 
     for (genvar d = 0; d < 2; d++) begin : g_origin
       always_ff @(posedge clk) begin
         // History resets to the term of a zero error, as a bank of bare errors would.
         if (rst) begin
           history[2*s+d] <= 17'(level[B0][B1]) <<< 5;
-          prediction[2*s+d] <= '0;
+          second[2*s+d] <= '0;
         end else begin
           history[2*s+d] <= predict(cfg.pred2[s], error[B2][d]) + (17'(level[B0][B1]) <<< 5);
-          prediction[2*s+d] <= 18'(newer_product) + 18'(history[2*s+d]);
+          second[2*s+d] <= history[2*s+d];
         end
       end
     end
@@ -95,7 +99,7 @@ module rdch_npbm (
     logic [16:0] magnitude;
 
     // |v| + 16 is formed as (v xor sign) + 16 + sign, which needs one adder.
-    assign distance = (18'(p0) <<< 5) + (18'(p1) <<< 5) - prediction[j];
+    assign distance = (18'(p0) <<< 5) + (18'(p1) <<< 5) - 18'($signed(first[j>>1])) - 18'(second[j]);
     assign folded = distance[16:0] ^ {17{distance[17]}};
     assign magnitude = folded + (distance[17] ? 17'd17 : 17'd16);
 

@@ -28,10 +28,8 @@ class Npbm:
     def __init__(self):
         self.reset()
 
-    def reset(self, cfg=None):
-        # History starts at the term of a zero error
-        level = target_levels(cfg) if cfg is not None else [[0, 0], [0, 0]]
-        self.history = [32 * level[(branch >> 3) & 1][(branch >> 2) & 1] for branch in range(16)]
+    def reset(self):
+        self.error_prev = [[0, 0], [0, 0]]
         self.first = [0] * 8
         self.second = [0] * 16
         self.bm = [0] * 16
@@ -40,39 +38,41 @@ class Npbm:
         return {"bm": list(self.bm)}
 
     def step(self, inputs):
-        cfg = inputs["cfg"]
         if inputs["rst"]:
-            self.reset(cfg)
+            self.reset()
             return
 
+        cfg = inputs["cfg"]
         y = wrap_signed(inputs["p0"], 9) + wrap_signed(inputs["p1"], 9)
         level = target_levels(cfg)
         pred1 = [wrap_signed(value, 6) for value in cfg["pred1"]]
         pred2 = [wrap_signed(value, 6) for value in cfg["pred2"]]
 
         # BRANCH METRICS OF THIS y
+        first = self.first
+        second = self.second
         next_bm = [0] * 16
         for branch in range(16):
-            value = 32 * y - self.first[branch >> 1] - self.second[branch]
+            value = 32 * y - first[branch >> 1] - second[branch]
             next_bm[branch] = min(63, (abs(value) + 16) >> 5)
 
-        # TERMS OF LATER METRICS
-        # error[b][c]   = y - t(b, c)
-        # first[s]      = pred1[s] error[b1][b2], used one cycle on
-        # history[2s+d] = pred2[s] error[b2][d] + 32 t(b0, b1), copied to second and used two cycles on
+        # TERMS FOR THE NEXT y
+        # error[b][c]  = y - t(b, c)
+        # first[s]     = pred1[s] error[b1][b2]
+        # second[2s+d] = pred2[s] error_prev[b2][d] + 32 t(b0, b1)
         error = [[y - level[newer][older] for older in range(2)] for newer in range(2)]
         next_first = [0] * 8
-        next_history = [0] * 16
+        next_second = [0] * 16
         for state in range(8):
             b0 = (state >> 2) & 1
             b1 = (state >> 1) & 1
             b2 = state & 1
             next_first[state] = pred1[state] * error[b1][b2]
             for origin in range(2):
-                next_history[2 * state + origin] = pred2[state] * error[b2][origin] + 32 * level[b0][b1]
+                next_second[2 * state + origin] = pred2[state] * self.error_prev[b2][origin] + 32 * level[b0][b1]
 
         # COMMIT
         self.bm = next_bm
-        self.second = list(self.history)
         self.first = next_first
-        self.history = next_history
+        self.second = next_second
+        self.error_prev = error

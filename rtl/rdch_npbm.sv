@@ -44,6 +44,7 @@ module rdch_npbm (
 
   // ERRORS AGAINST THE FOUR TARGET LEVELS
   logic signed [10:0] error [2][2];
+  logic signed [10:0] error_prev [2][2];
 
   // The errors and the metrics add p0 and p1 in their own trees rather than through y, to keep a
   // carry chain off the path.
@@ -55,14 +56,21 @@ module rdch_npbm (
       assign newer_term = (b == 1) ? -11'(cfg.g0) : 11'(cfg.g0);
       assign older_term = (c == 1) ? -11'(cfg.g1) : 11'(cfg.g1);
       assign error[b][c] = 11'(p0) + 11'(p1) + newer_term + older_term;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          error_prev[b][c] <= '0;
+        end else begin
+          error_prev[b][c] <= error[b][c];
+        end
+      end
     end
   end
 
   // PREDICTION TERMS
-  // The older term and its target are formed as y arrives and wait one cycle in a copy, and the newer term is formed
-  // a cycle later, so the metric stage holds one add tree, the magnitude and the rounding.
+  // Everything except 32 y is formed one cycle ahead, so the metric stage holds one add tree,
+  // the magnitude and the rounding.
   logic [7:0][15:0] first;
-  logic signed [16:0] history [16];
   logic signed [16:0] second [16];
 
   for (genvar s = 0; s < 8; s++) begin : g_state
@@ -80,13 +88,10 @@ module rdch_npbm (
 
     for (genvar d = 0; d < 2; d++) begin : g_origin
       always_ff @(posedge clk) begin
-        // History resets to the term of a zero error, as a bank of bare errors would.
         if (rst) begin
-          history[2*s+d] <= 17'(level[B0][B1]) <<< 5;
           second[2*s+d] <= '0;
         end else begin
-          history[2*s+d] <= predict(cfg.pred2[s], error[B2][d]) + (17'(level[B0][B1]) <<< 5);
-          second[2*s+d] <= history[2*s+d];
+          second[2*s+d] <= predict(cfg.pred2[s], error_prev[B2][d]) + (17'(level[B0][B1]) <<< 5);
         end
       end
     end

@@ -75,22 +75,21 @@ The absolute error in place of the square follows *FPGA Implementation of an FDT
    bm[j] = min(63, floor((|v(j)| + 16) / 32))
 
 The predictor taps are 6-bit signed fields of ``cfg`` (32 is 1.0), so ``|v|`` is at most 73728 and fits 18 bits.
-Everything except ``32 y(n)`` is formed ahead, so the metric stage holds one add tree, the magnitude and the rounding.
-The older term and the target are formed as ``y(n-2)`` arrives in ``history`` and wait a cycle in its copy ``second``, and the newer term is formed as ``y(n-1)`` arrives in ``first``.
+Everything except ``32 y(n)`` is formed one cycle ahead in three registers, so the metric stage holds one add tree, the magnitude and the rounding.
 The registers below give the exact relation, including the cycle in which each configuration field is used.
 ``x(m)`` is the value of register ``x`` in cycle ``m``, and ``t_m`` uses ``g0`` and ``g1`` of cycle ``m``.
 
 ::
 
-   history[j](m+1) = pred2_m[s] (y(m) - t_m(b2, d)) + 32 t_m(b0, b1)
-   second[j](m+1)  = history[j](m)
-   first[s](m+1)   = pred1_m[s] (y(m) - t_m(b1, b2))
-   bm[j](m+1)      = min(63, floor((|32 y(m) - first[s](m) - second[j](m)| + 16) / 32))
+   error_prev[b][c](m+1) = y(m) - t_m(b, c)
+   first[s](m+1)         = pred1_m[s] (y(m) - t_m(b1, b2))
+   second[j](m+1)        = pred2_m[s] error_prev[b2][d](m) + 32 t_m(b0, b1)
+   bm[j](m+1)            = min(63, floor((|32 y(m) - first[s](m) - second[j](m)| + 16) / 32))
 
 Here ``y(m) = p0(m) + p1(m)``.
-A reset clears ``first``, ``second`` and ``bm`` and loads ``history[j]`` with ``32 t_m(b0, b1)``, the value of a zero error.
+A reset clears all four register groups.
 With the configuration held over cycles ``n - 2`` to ``n`` and no reset in them, ``bm`` of cycle ``n + 1`` equals the formula above.
-The widths are 16 bits for ``first`` and 17 for ``history`` and ``second``.
+The widths are 11 bits for ``error_prev``, 16 for ``first`` and 17 for ``second``.
 The predictor taps are radix-4 recoded inside the product trees, because they are configuration values and their digit decode then stays off the data path.
 
 Add-compare-select
@@ -141,5 +140,4 @@ Stages
 The branch-metric stage (a four-input add of ``32 p0``, ``32 p1``, ``first`` and ``second``, the magnitude, the rounding and the saturation) is the ``y`` and branch-metric stage of the timing loop.
 The ACS stage (add, both differences, select and the saturated difference) and the best-state stage (the 28 comparisons, the one-hot best state, the select of its metric and the relative metrics) follow it, one cycle each.
 The comparisons moved into the best-state stage after run ``signoff-2``: their paths shared the ACS stage's adders and kept the path metrics' own paths at 151 ps or more of slack, which Vt recovery could not take up (stage-slack report of run ``vt-trial``).
-The stages that load ``history`` and ``first`` are feed-forward, off the loop.
-Each holds the four error adders and a product tree. Run ``signoff-5`` found the old bank of bare errors at 236 ps of slack, so the older product and its target moved into it, and ``second`` is now a copy that only aligns the older term with the newer.
+The stage that loads ``error_prev``, ``first`` and ``second`` is feed-forward, off the loop.

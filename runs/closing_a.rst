@@ -66,3 +66,15 @@ ABC maps for the delay of the worst path and recovers area on every path that is
 
 Commit 306bf91 keeps the newer and older terms in banks of their own (``first`` and ``history``) and lets the older wait a cycle in a copy (``second``), so each bank holds one product tree behind the error adders, as ``first`` always did.
 A further variant that gave ``history`` error adders of its own, to halve the fanout of the shared ones, read worse at synthesis (``history`` -98.4 ps, ``first`` -87.1 ps) and was not taken further.
+
+Separate history bank (signoff-6)
+---------------------------------
+
+``signoff-6`` is ``make signoff NUM_CORES=8`` in a fresh clone of commit 306bf91, the second candidate.
+Its detector keeps ``first`` as in ``signoff-5`` and forms the older products with their target in ``history`` from the same combinational errors, with a copy ``second`` that aligns them.
+At detailed placement ``scripts/stage_slack`` read ``first`` at -146.5 ps, ``history`` at -149.6 ps and the branch metrics at -120.3 ps, against -40.0, -4.6 (``second``) and -31.1 ps for the same stage of ``signoff-5``.
+The 44 error bits now drive the product trees of both banks, 24 products where ``signoff-5`` had 8 and four registers, and their load slowed both stages.
+The early decision read 115.9 and 122.8 ps, and the path metrics 190.0 ps (186.2 in ``signoff-5``).
+
+The tree's repair had reached -96.7 ps from -188.9 ps after 460 passes, still on ``history``, when we stopped the run at 46 minutes in favour of the third candidate.
+That candidate, ``signoff-7`` (commit 5a3f79b), keeps the bank of bare errors of ``signoff-5`` and only the TED's move into the best-state stage.

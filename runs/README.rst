@@ -168,6 +168,26 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - not run
      - design area 10,509 um2 (54%), the same databases as the 6a867b7 rehearsal
      - `ci_time`_
+   * - ``closing-a``
+     - 7d1a56d (merged prediction bank, TED term in the best-state stage), flow of 076aaf7
+     - tree repair, stopped
+     - -166.4 (after the tree's repair)
+     - -77,016
+     - +10.0 (estimate)
+     - not run
+     - not run
+     - 68,904 placed cells, 59%
+     - `closing_a`_
+   * - ``signoff-6``
+     - 306bf91 (history bank and its copy, TED term in the best-state stage)
+     - tree repair, stopped
+     - -96.7 (pass 460 of the tree's repair)
+     - -48,722
+     - not run
+     - not run
+     - not run
+     - detailed placement: ``first`` -146.5, ``history`` -149.6 ps (stage-slack report)
+     - `closing_a`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -221,3 +241,4 @@ Each square of 1.08 um is drawn in the unit with the most cell area in it, or in
 .. _grid_edge: grid_edge.rst
 .. _scan_enable: scan_enable.rst
 .. _ci_time: ci_time.rst
+.. _closing_a: closing_a.rst

@@ -621,7 +621,7 @@ The banks held to 0 to 80 ps are the following, for both readers where each read
 
 - the interpolator products and output ``z``
 - every equalizer chain register (taps 1 to ``EQ_TAPS`` - 1, with ``EQ_TAPS`` read from ``rtl/rdch.sv``) and the partial sum
-- the prediction history (``u_npbm.history``), the prediction (``u_npbm.prediction``) and the branch metrics
+- the error history (``u_npbm.error_prev``), both prediction terms (``u_npbm.first``, ``u_npbm.second``) and the branch metrics
 - the path metrics and the early decision, whose bank holds ``u_acs.early_bit`` and each reader's ``u_fe*.u_timing.newest_product``, formed from ``early_next`` in the same best-state stage
 - the TED target products and partial error, the proportional and increment terms, the integrator and the phase register
 
@@ -692,8 +692,7 @@ Make targets
 Not done yet
 ------------
 
-- The stage-slack report found two stages over 80 ps on the routed design of ``signoff-5``, the error history (236 ps) and the early decision (222 ps), and the path metrics at 78.9 ps. Commit 7d1a56d replaced the error history and the two prediction banks by ``history`` and ``prediction`` and moved the TED's newest term into the early decision's stage. The report has not yet been run on a design with these banks.
-- The grid of ``grid-edge`` has been built and checked at the grid stage only. It has not yet been through routing and sign-off.
+- The stage-slack report found two stages over 80 ps on the routed design of ``signoff-5``, the error history (236 ps) and the early decision (222 ps), and the path metrics at 78.9 ps. Commit 7d1a56d moved the TED's newest term into the early decision's stage. Two ways of moving the older prediction products into the error history failed timing (runs ``closing-a`` and ``signoff-6``, see ``runs/``), and commit 5a3f79b keeps the bank of bare errors.
 - Detailed routing takes about 100 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
 - The HB delay cells are still barred by the platform's ``*xp*`` pattern. Hold repair uses ``BUFx2`` cells instead, 3,757 of them after the tree in ``signoff-5``.
 - Decap cells are not placed, because the fill stage runs after routing.

@@ -445,8 +445,8 @@ By the arguments below, none of the three changes a port under any input, and th
   In the next period the fill of buffer 0 rewrites the row at phase 88, before they are read again.
   The same holds for rows 0 to 42 of either buffer, and from row 43 on the extra load comes before the read.
 
-Commit 7d1a56d replaced the branch-metric registers ``error_prev``, ``first`` and ``second`` by ``history`` and ``prediction``, and the TED's ``g0_product_old`` by ``newest_product``, so the draw changes again.
-The mutant and coverage checks have not yet been run on that RTL.
+Commit 7d1a56d replaced the TED's ``g0_product_old`` by ``newest_product``, so the draw changes again.
+On commit 54b93be, whose detector then held the merged prediction bank, the draw had one survivor in control (107, the row-39 case above) and none in the whole, 100% and 95.0% caught, with coverage at 99.9% of lines and 99.5% of branches (CI rehearsal of that commit).
 
 Regenerating
 ------------

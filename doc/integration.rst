@@ -287,7 +287,7 @@ The budgets assume a ``BUFx2_ASAP7_75t_L`` driving every input and 5 fF on every
      - 4,000 ps
    * - scan enable
      - ``scan_en``
-     - ``clk`` and ``pclk``
+     - ``clk``
      - held at 0
      -
      - 4,000 ps
@@ -301,6 +301,7 @@ The budgets assume a ``BUFx2_ASAP7_75t_L`` driving every input and 5 fF on every
 Clock uncertainty is 30 ps for setup on ``clk`` and 120 ps on ``pclk`` in func, 30 ps on both in shift, and 8 ps for hold.
 Cells and wires carry 5% derates, and the SRAMs' cell delays 10%.
 In shift the clocks run at 10 ns, so 4,000 ps is 40% of the period.
+``scan_en`` has its budget against ``clk`` only, and its paths into the ``pclk`` domain are bounded by one shift period instead (see `Scan`_).
 
 The timing models turn these budgets into arcs at the clock pins.
 The table gives their worst values as read from the views, for a 5 fF load where the arc depends on the load.
@@ -434,9 +435,15 @@ The tester drives and samples every port 4 ns after the mean clock arrival of th
 
 ``scan_en`` drives SE of every scan flop and the test enable of all 172 clock gates through buffers only, so when it is high every flop takes SI and every gated clock runs.
 At the end of each chain, ``scan_out[i]`` is driven through an AND2 of the last flop's QN and ``scan_en``. In functional mode the port therefore stays low.
-In mode ``shift``, ``scan_en`` is timed at the shift budget, 4 ns from the mean arrival of each clock whose flops and clock gates it reaches. In mode ``func`` it is held at 0 by case analysis.
-Run ``signoff-5`` still held ``scan_en`` by case analysis in both modes, so its figures include no ``scan_en`` path.
-On its database, with the shift SDC of that run and ``scan_en`` left free, the paths from ``scan_en`` into the ``clk`` domain measured as follows.
+In mode ``func`` ``scan_en`` is held at 0 by case analysis.
+In mode ``shift`` it is free and referred to ``clk`` alone, with the tester's budget of 4,000 ps (minimum 0) from the mean arrival of ``clk``.
+Its paths to the SE pins and test enables of the ``clk`` domain and through the chain-end gates to ``scan_out[0:12]`` are therefore timed for setup and hold at 100 MHz.
+Its paths into the ``pclk`` flops, clock gates and chain ends cross between the clocks, where the 1,000 ps crossing bound would hold a tester input to 1 ns.
+They are bounded by one shift period instead, ``set_max_delay -ignore_clock_latency 10000`` from ``scan_en`` to ``pclk``, and their hold falls under the crossing's hold exception, so it is not timed.
+The SoC must let ``scan_en`` settle at the ``pclk`` flops within one shift period.
+
+Run ``signoff-5`` still held ``scan_en`` by case analysis in both modes, so its sign-off includes no ``scan_en`` path.
+The table below was measured on its database with the shift SDC of that run and the case analysis removed, which timed ``scan_en`` against ``clk`` only. It predates the committed shift SDC.
 
 .. list-table:: scan_en in shift, ``clk`` side (database of run ``signoff-5``)
    :header-rows: 1
@@ -525,7 +532,7 @@ Each session checks what it wrote, renames a faulty view to ``*.bad`` (a faulty 
      - ``make views``
      - ``build/views/rdch_shift.sdc``
      - mode ``shift``
-     - periods of 10,000 ps and the same port and constraint checks. In run ``signoff-5`` it also required ``scan_en`` held at 1.
+     - periods of 10,000 ps, the same port and constraint checks, and ``scan_en`` free, with a minimum and a maximum delay against ``clk`` and the 10,000 ps bound into ``pclk``. The check of run ``signoff-5`` still required ``scan_en`` held at 1.
 
 Notes on the views:
 

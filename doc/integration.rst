@@ -6,7 +6,7 @@ It takes two readers' samples from the analog front end, hands decisions to the 
 Function, ports and registers are defined in the specification and the interface specification, and these notes give what the SoC must provide around the block.
 
 Every figure below comes from run ``signoff-5`` (``make signoff`` from a clean checkout, commit 6a867b7 for the flow and aeab73e for the RTL, verdict SIGNOFF PASS), unless a table says otherwise.
-The figures that a later run replaces are kept in the tables marked "(run ``signoff-5``)".
+The closing run ``signoff-7`` (``make signoff`` from a clean clone at commit 5a3f79b) was still in detailed routing when these notes were updated, and only the tables marked "(run ``signoff-7``)" come from it.
 
 Placement
 ---------
@@ -41,7 +41,7 @@ Pins
 ----
 
 Every signal pin is a rectangle at the die edge, on M4 at the west and east edges and on M5 at the north and south edges, on the track grid of its layer.
-Pins stand at least 0.4 um apart.
+Pins stand at least 0.4 um apart, except that the clock and reset pins lie among the APB pins, and come as close as 0.024 um to one of them (``rst_n`` and ``apb_pwdata[28]``).
 
 .. list-table:: Signal pins (run ``signoff-5``)
    :header-rows: 1
@@ -163,7 +163,7 @@ Power is taken at TT on the testbench run ``workload`` (42,600 clk cycles, both 
    * - left to the SoC, VDD
      - 2.13% (14.9 mV)
    * - left to the SoC, VSS
-     - 1.86% (13.0 mV)
+     - 1.86% (13.1 mV)
 
 The block's figures count from its M9 pins, so the SoC's own drop up to those pins adds to them.
 The SoC must keep its drop at every pin of the block, with the block drawing its 95 mA, within the rows "left to the SoC".
@@ -405,20 +405,20 @@ Every flop is a scan flop, and the flops form sixteen chains, none of which cros
 Each chain runs from ``scan_in[i]`` through SI and QN of its flops to ``scan_out[i]``.
 The scan flops have only QN, so every chain inverts at each flop, and a chain of odd length returns its data inverted.
 
-.. list-table:: Scan chains (run ``signoff-5``)
+.. list-table:: Scan chains (run ``signoff-7``)
    :header-rows: 1
 
    * - chains
      - clock
      - flops
      - lengths
-   * - 0, 1, 3, 5, 7, 9, 11
+   * - 0, 2, 5, 7, 10
      - ``clk``
-     - 2,905
+     - 2,075
      - 415
-   * - 2, 4, 6, 8, 10, 12
+   * - 1, 3, 4, 6, 8, 9, 11, 12
      - ``clk``
-     - 2,496
+     - 3,328
      - 416
    * - 13
      - ``pclk``
@@ -431,7 +431,7 @@ The scan flops have only QN, so every chain inverts at each flop, and a chain of
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high. A full load takes 416 shifts (4.16 us).
 The tester drives and samples every port 4 ns after the mean clock arrival of the port's clock.
-``make scan-shift`` shifted a pattern through all sixteen chains of the final netlist of run ``signoff-5``, and each ``scan_out`` returned it after the chain's length.
+``make scan-shift`` shifted a pattern through all sixteen chains of the final netlist of run ``signoff-5``, and each ``scan_out`` returned it after the chain's length. The same test on the netlist of run ``signoff-7`` had not run when these notes were updated.
 
 ``scan_en`` drives SE of every scan flop and the test enable of all 172 clock gates through buffers only, so when it is high every flop takes SI and every gated clock runs.
 At the end of each chain, ``scan_out[i]`` is driven through an AND2 of the last flop's QN and ``scan_en``. In functional mode the port therefore stays low.

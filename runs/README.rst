@@ -188,6 +188,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - not run
      - detailed placement: ``first`` -146.5, ``history`` -149.6 ps (stage-slack report)
      - `closing_a`_
+   * - ``signoff-7``
+     - 5a3f79b (TED term in the best-state stage, detector banks of ``signoff-5``), grid of 076aaf7, shift SDC of 54b93be
+     - detailed route, in progress at this record
+     - -1.8 (global route)
+     - -2.3
+     - +10.0 (global route)
+     - 0
+     - 56 after pass 3
+     - 58,171 cells at synthesis, 4,215 hold buffers
+     - `signoff_7`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -242,3 +252,4 @@ Each square of 1.08 um is drawn in the unit with the most cell area in it, or in
 .. _scan_enable: scan_enable.rst
 .. _ci_time: ci_time.rst
 .. _closing_a: closing_a.rst
+.. _signoff_7: signoff_7.rst

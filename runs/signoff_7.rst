@@ -1,0 +1,81 @@
+Closing run (signoff-7), in progress
+====================================
+
+``signoff-7`` is ``make signoff NUM_CORES=8`` in a fresh clone of commit 5a3f79b with an empty ``build/``.
+Against ``signoff-5`` it carries:
+
+- the TED's newest term formed from the unregistered early decision in the best-state stage (commit 7d1a56d), with the detector's banks as in ``signoff-5``;
+- the grid of commit 076aaf7, whose M8 pairs stop at the last one that fits under the north edge, so no via repair follows the route (run ``grid-edge``);
+- the shift SDC of commit 54b93be, with ``scan_en`` timed in shift mode;
+- the locked limits with the ``die_area_um2`` goal and the cells ceiling of 108,000.
+
+It is the third closing candidate. The first two moved the older prediction products into the error history and missed the clock (`closing_a`_).
+The run was in its last detailed-routing pass when this record was written, so it holds the figures up to there.
+
+Flow so far
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis
+     - 5
+     - 58,171 cells with buffers (57,767 in ``signoff-5``)
+   * - floorplan to grid
+     - 2.4
+     - the frozen die, the grid's array check passing
+   * - global placement, resize, detailed placement
+     - 11.7, 1.4, 2.0
+     -
+   * - tree, tree repair
+     - 3.1, 11.2
+     - 4,215 hold buffers (3,757), setup +15.7 ps on estimates
+   * - global route
+     - 16.1
+     - no overflow (M2 at 50.2%), setup -1.8 ps and hold +10.0 ps after repair (0 and +9.9 in ``signoff-5``)
+   * - detailed route (12 threads)
+     - over 120
+     - 14,474, 1,609, 1,030 and 56 markers after passes 0 to 3 (14,219, 1,429, 919 and 22 in ``signoff-5``)
+
+Stage slack before routing
+--------------------------
+
+``scripts/stage_slack`` on the global-route database (``runs/reports/stage_slack_signoff7_global_route.txt``), with estimated wires and the built tree, puts 6 of 41 stages outside 0 to 80 ps.
+The early decision now counts as two stages, one for each reader's newest TED term with ``u_acs.early_bit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``signoff-5``, tree repair
+     - ``signoff-5``, routed
+     - ``signoff-7``, global route
+   * - error history
+     - 247.2
+     - 235.9
+     - 252.5
+   * - path metrics
+     - 189.9
+     - 78.9
+     - 161.4
+   * - early decision (reader 0, 1)
+     - 267.6
+     - 222.1
+     - 122.6, 108.6
+   * - integrator (reader 0, 1)
+     - 18.3, 171.6
+     - 22.1, 24.0
+     - 167.9, 163.0
+
+Vt recovery comes after routing and took 111 ps off the path metrics, 45 ps off the early decision and 148 ps off the second integrator in ``signoff-5``.
+The early decision should therefore land near 80 ps, and the error history stays far above it.
+
+Not yet run
+-----------
+
+Detailed routing had not finished, so Vt recovery, fill, extraction, GDS, the views, the sign-off command, the project reports, the scan shift and the reset simulation have not run on this design.
+
+.. _closing_a: closing_a.rst

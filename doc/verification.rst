@@ -447,6 +447,7 @@ By the arguments below, none of the three changes a port under any input, and th
 
 Commit 7d1a56d replaced the TED's ``g0_product_old`` by ``newest_product``, so the draw changes again.
 On commit 54b93be, whose detector then held the merged prediction bank, the draw had one survivor in control (107, the row-39 case above) and none in the whole, 100% and 95.0% caught, with coverage at 99.9% of lines and 99.5% of branches (CI rehearsal of that commit).
+On commit 5a3f79b, which keeps the detector's banks of ``signoff-5``, the draw again leaves 31 and 107, 96.7% and 95.0% caught, with coverage at 99.9% of lines and 99.5% of branches (``signoff run --only lock,design,bench,mutants,coverage``).
 
 Regenerating
 ------------

@@ -190,12 +190,12 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - `closing_a`_
    * - ``signoff-7``
      - 5a3f79b (TED term in the best-state stage, detector banks of ``signoff-5``), grid of 076aaf7, shift SDC of 54b93be
-     - detailed route, in progress at this record
+     - detailed route, 0 markers; the later stages in progress at this record
      - -1.8 (global route)
      - -2.3
      - +10.0 (global route)
      - 0
-     - 56 after pass 3
+     - 0 (router)
      - 58,171 cells at synthesis, 4,215 hold buffers
      - `signoff_7`_
    * - ``mutants-1`` to ``mutants-3``

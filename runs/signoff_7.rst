@@ -10,7 +10,7 @@ Against ``signoff-5`` it carries:
 - the locked limits with the ``die_area_um2`` goal and the cells ceiling of 108,000.
 
 It is the third closing candidate. The first two moved the older prediction products into the error history and missed the clock (`closing_a`_).
-The run was in its last detailed-routing pass when this record was written, so it holds the figures up to there.
+The run had finished detailed routing when this record was written, so it holds the figures up to there.
 
 Flow so far
 -----------
@@ -37,8 +37,8 @@ Flow so far
      - 16.1
      - no overflow (M2 at 50.2%), setup -1.8 ps and hold +10.0 ps after repair (0 and +9.9 in ``signoff-5``)
    * - detailed route (12 threads)
-     - over 120
-     - 14,474, 1,609, 1,030 and 56 markers after passes 0 to 3 (14,219, 1,429, 919 and 22 in ``signoff-5``)
+     - 133.4
+     - 14,474, 1,609, 1,030, 56 and 0 markers after passes 0 to 4 (14,219, 1,429, 919, 22 and 0 in ``signoff-5``); pass 4 alone took 25 minutes (1.2 in ``signoff-5``)
 
 Stage slack before routing
 --------------------------
@@ -76,6 +76,6 @@ The early decision should therefore land near 80 ps, and the error history stays
 Not yet run
 -----------
 
-Detailed routing had not finished, so Vt recovery, fill, extraction, GDS, the views, the sign-off command, the project reports, the scan shift and the reset simulation have not run on this design.
+At this record Vt recovery, fill, extraction, GDS, the views, the sign-off command, the project reports, the scan shift and the reset simulation had not finished on this design.
 
 .. _closing_a: closing_a.rst

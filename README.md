@@ -27,13 +27,13 @@ The floorplan keeps the outline frozen with the RTL since commit 18c3424 (`RDCH_
 
 The routed figures come from run `signoff-5`: `make signoff NUM_CORES=8` from a clean checkout of commit d4e763a, with the via repair of commit 6a867b7 and `make signoff` run again in the same clone from Vt recovery on (`SIGNOFF PASS rdch: 27 passed`, details in `runs/signoff_5.rst`). Its RTL is that of aeab73e.
 
-The closing run `signoff-7` (`make signoff NUM_CORES=8` from a clean clone of commit 5a3f79b, whose RTL adds the TED move of 7d1a56d, with the grid of 076aaf7 and the shift SDC of 54b93be) was in its last detailed-routing pass when this commit landed. Its figures so far: synthesis 58,171 cells with buffers, no global-route overflow, setup -1.8 ps and hold +10.0 ps after the repair at global route (flow estimates), and 14,474, 1,609, 1,030 and 56 markers after the first four routing passes. Its sign-off has not run, so no routed figure below is from it.
+The closing run `signoff-7` (`make signoff NUM_CORES=8` from a clean clone of commit 5a3f79b, whose RTL adds the TED move of 7d1a56d, with the grid of 076aaf7 and the shift SDC of 54b93be) had finished detailed routing (0 markers after five passes, 133 minutes) and was in the stages after it when this commit landed. Its figures so far: synthesis 58,171 cells with buffers, no global-route overflow, setup -1.8 ps and hold +10.0 ps after the repair at global route (flow estimates). Its sign-off has not run, so no routed figure below is from it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 | `signoff-5`; twelve runs pass on 5a3f79b |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff-5` |
-| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 95.0% | `signoff-5` |
+| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 over twelve runs | `signoff run --only bench` on 5a3f79b |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff run --only coverage` on 5a3f79b |
+| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 95.0% (survivors 31 and 107, as in `signoff-5`) | `signoff run --only mutants` on 5a3f79b |
 | timing loop, sample to phase update | at most 15 edges | 13 / 14 / 15 at the newest, middle and oldest offset, on the routed netlist; the same on the RTL of 5a3f79b | `signoff-5`, `scripts/loop_latency.py` |
 | detector latency | 401 cycles | 401, cycle-exact against the model in every bench run | bench |
 | cells (synthesized, without buffers and ties) | about 48,000 (corrected plan about 54,100, ceiling 108,000) | 54,097 at `EQ_TAPS` = 8 (64,517 placed with buffers, hold buffers and the tree) | `signoff-5` |
@@ -71,7 +71,7 @@ Open (each also in `signoff/pending` where it is a target):
 - Stage balance, early decision: the TED's newest term now comes from the unregistered decision inside the best-state stage, which took the stage after the tree's repair from 267.6 ps in `signoff-5` to 126.7 and 111.6 ps (reader 0 and 1) in a build of the same RTL to the tree, and `signoff-7` read 122.6 and 108.6 ps at global route. Vt recovery took 45 ps off this stage in `signoff-5`, so the routed figure may land near 80 ps. It waits for `signoff-7`, and only this one move has been tried.
 - DRC as run by sign-off covers 44 of the die's 216 windows a draw; three draws passed on `signoff-5`, and the other windows were not run.
 - Detailed routing takes 100 to 110 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
-- Mutant survivors: the draw on the RTL of commit 54b93be left one (107, argued unreachable in `doc/verification.rst`); the draw on 5a3f79b runs in `signoff-7`.
+- Two survivors in the mutant draw of 5a3f79b (31 and 107, as in `signoff-5`), both argued unreachable in `doc/verification.rst`.
 - The sync run's own check in the generator finds one false mark on plain data, because a 32-position correlator sits only about three standard deviations above random data. Firmware must close the search window soon after the expected mark (`doc/integration.rst`).
 - The front end's model shows two limits of the timing loop: a 0.4-sample phase step in the weak direction slips one bit, and acquisition can settle 0.65 sample off the window centre, so the specification states a residual frequency error of 20 ppm over the 40,000-cycle gate.
 - In `align` the lead sector has 60 errors in 9,522 bits against none in the lag sector; trials in the model tie the count to where both readers sample between converter samples rather than to the lead (`doc/verification.rst`).

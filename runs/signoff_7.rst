@@ -73,9 +73,40 @@ The early decision now counts as two stages, one for each reader's newest TED te
 Vt recovery comes after routing and took 111 ps off the path metrics, 45 ps off the early decision and 148 ps off the second integrator in ``signoff-5``.
 The early decision should therefore land near 80 ps, and the error history stays far above it.
 
+Stage slack after Vt recovery
+-----------------------------
+
+On the routed database after Vt recovery (``runs/reports/stage_slack_signoff7_routed.txt``, OpenRCX extraction), 2 of 41 stages lie outside 0 to 80 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``signoff-5``, routed
+     - ``signoff-7``, routed
+   * - error history
+     - 235.9
+     - 249.8
+   * - path metrics
+     - 78.9
+     - 117.1
+   * - early decision (reader 0, 1)
+     - 222.1
+     - 45.2, 19.7
+   * - integrator (reader 0, 1)
+     - 22.1, 24.0
+     - 29.6, 78.8
+   * - every other judged stage
+     - 15.3 to 78.9
+     - 15.0 to 78.8
+
+The early decision is inside the window for the first time.
+The path metrics moved out of it by 38 ps with no change to the ACS, so that stage's figure depends on how far Vt recovery can slow it, and nothing has been tried on it yet.
+Vt recovery swapped 36,401 cells and ended with setup +15.0 ps, hold +19.3 ps at SS and +3.4 ps at FF on the flow's extraction.
+
 Not yet run
 -----------
 
-At this record Vt recovery, fill, extraction, GDS, the views, the sign-off command, the project reports, the scan shift and the reset simulation had not finished on this design.
+At this record fill, extraction, GDS, the views, the sign-off command, the project reports, the scan shift and the reset simulation had not finished on this design.
 
 .. _closing_a: closing_a.rst

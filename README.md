@@ -27,7 +27,7 @@ The floorplan keeps the outline frozen with the RTL since commit 18c3424 (`RDCH_
 
 The routed figures come from run `signoff-5`: `make signoff NUM_CORES=8` from a clean checkout of commit d4e763a, with the via repair of commit 6a867b7 and `make signoff` run again in the same clone from Vt recovery on (`SIGNOFF PASS rdch: 27 passed`, details in `runs/signoff_5.rst`). Its RTL is that of aeab73e.
 
-The closing run `signoff-7` (`make signoff NUM_CORES=8` from a clean clone of commit 5a3f79b, whose RTL adds the TED move of 7d1a56d, with the grid of 076aaf7 and the shift SDC of 54b93be) had finished detailed routing (0 markers after five passes, 133 minutes) and was in the stages after it when this commit landed. Its figures so far: synthesis 58,171 cells with buffers, no global-route overflow, setup -1.8 ps and hold +10.0 ps after the repair at global route (flow estimates). Its sign-off has not run, so no routed figure below is from it.
+The closing run `signoff-7` (`make signoff NUM_CORES=8` from a clean clone of commit 5a3f79b, whose RTL adds the TED move of 7d1a56d, with the grid of 076aaf7 and the shift SDC of 54b93be) had finished detailed routing (0 markers after five passes, 133 minutes) and Vt recovery, and was in the stages after them when this commit landed. Its figures so far: synthesis 58,171 cells with buffers, no global-route overflow, 0 router markers, and after Vt recovery setup +15.0 ps and hold +19.3 ps (SS) and +3.4 ps (FF) as the flow measures them on its extraction, with 36,401 cells swapped. Its sign-off has not run, so no routed figure below is from it.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The closing run `signoff-7` (`make signoff NUM_CORES=8` from a clean clone of co
 | detailed route, DRC, LVS | no violation | 0 router markers; 0 DRC violations in the deck's 44 sampled windows (and in two more draws); LVS passes | `signoff-5` |
 | power at TT on the workload | | 66.6 mW (SRAMs 44.0 mW, leakage 1.0 mW) | `signoff-5` |
 | static IR drop | at most 3% per rail | 0.87% on VDD, 1.14% on VSS, at the SOVA SRAMs; the same on the grid of 076aaf7, which needs no repair (run `grid-edge`) | `signoff-5`, `grid-edge` |
-| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 2 of 40 outside in `signoff-5`: error history 235.9, early decision 222.1 ps; the others 15.3 to 78.9 ps. `signoff-7` before Vt recovery, at global route: error history 252.5, early decision 122.6 and 108.6 ps | `signoff-5`, `signoff-7`, `scripts/stage_slack` |
+| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 2 of 41 outside in `signoff-7` (routed, after Vt recovery, before fill): error history 249.8 and path metrics 117.1 ps; early decision 45.2 and 19.7 ps (222.1 in `signoff-5`); the others 15.0 to 78.8 ps (`runs/reports/stage_slack_signoff7_routed.txt`) | `signoff-7`, `scripts/stage_slack` |
 | SLVT share | at most 32% | 4.4% of logic cells (LVT 40.0%, RVT 55.6% after Vt recovery) | `signoff-5`, `scripts/cell_report` |
 | scan chains | 16, balanced, one clock each, shift passes | 13 on clk of 415 to 416 flops, 3 on pclk of 314 to 315; shift passes through all 16 on `6_final.v` | `signoff-5`, `scripts/scan_shift` |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `signoff-5` |
@@ -68,7 +68,8 @@ Closed:
 Open (each also in `signoff/pending` where it is a target):
 - The closing run `signoff-7` had not finished at this landing, so the RTL of 5a3f79b, the grid of 076aaf7 and the shift SDC of 54b93be have no routed sign-off yet. `make signoff` in the same clone resumes from its last finished stage.
 - Stage balance, error history: three ways of moving the older prediction products into its bank were tried, and each was slower than the clock (`runs/closing_a.rst`): a merged prediction bank (run `closing-a`, -166 ps after the tree's repair), a history bank with a copy (run `signoff-6`, -150 ps at placement and -97 ps in the tree's repair), and a history bank with error adders of its own (-98 ps at synthesis). The 44 error bits cannot drive the older products beside the newer ones within a cycle, so the bank stays one adder deep, at 235.9 ps in `signoff-5`.
-- Stage balance, early decision: the TED's newest term now comes from the unregistered decision inside the best-state stage, which took the stage after the tree's repair from 267.6 ps in `signoff-5` to 126.7 and 111.6 ps (reader 0 and 1) in a build of the same RTL to the tree, and `signoff-7` read 122.6 and 108.6 ps at global route. Vt recovery took 45 ps off this stage in `signoff-5`, so the routed figure may land near 80 ps. It waits for `signoff-7`, and only this one move has been tried.
+- Stage balance, path metrics: 117.1 ps on the routed design of `signoff-7` (78.9 in `signoff-5`). The ACS recursion did not change, and its stage came out 38 ps lighter after Vt recovery in this run; nothing has been tried on it yet.
+- The early decision is closed: the TED's newest term now comes from the unregistered decision inside the best-state stage, and the stage reads 45.2 and 19.7 ps routed in `signoff-7` (222.1 in `signoff-5`).
 - DRC as run by sign-off covers 44 of the die's 216 windows a draw; three draws passed on `signoff-5`, and the other windows were not run.
 - Detailed routing takes 100 to 110 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
 - Two survivors in the mutant draw of 5a3f79b (31 and 107, as in `signoff-5`), both argued unreachable in `doc/verification.rst`.
@@ -81,7 +82,7 @@ Open (each also in `signoff/pending` where it is a target):
 ## Release
 
 Release 1.0 is not named yet. It waits for the closing run `signoff-7`, and `signoff/pending` still holds two rows, so `signoff run --release` was not run:
-- `stage_slack`: the error history's bank, with the three attempts above, and the early decision until `signoff-7` gives its routed figure;
+- `stage_slack`: the error history's bank, with the three attempts above, and the path metrics of `signoff-7`;
 - `sync_false_mark`: the sync run's own check on plain data.
 
 ## Test

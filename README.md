@@ -64,14 +64,14 @@ Closed:
 - The flow from synthesis to GDS: the frozen outline, macros, pins, M7 reservation, a power grid to M9 whose M7-M8 arrays are checked at the grid stage (no repair after routing), taps, scan flop swap, sixteen scan chains stitched by location and gated by `scan_en` at their ends, clock trees on M5 wire RC with a leaf of its own for each SRAM, setup and hold repair at both corners, global route, detailed route, Vt recovery, fill, extraction, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC by mode.
 - The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and Vt shares, loop count on the netlist, the frozen outline, the grid's array check, the views' SDC check and the unit picture.
 - `make ci` runs its independent steps side by side (run `ci-time`).
+- Stage balance of the early decision: the TED's newest term now comes from the unregistered decision inside the best-state stage, and the stage reads 45.2 and 19.7 ps routed in `signoff-7` (222.1 in `signoff-5`).
 
 Open (each also in `signoff/pending` where it is a target):
-- The closing run `signoff-7` had not finished at this landing, so the RTL of 5a3f79b, the grid of 076aaf7 and the shift SDC of 54b93be have no routed sign-off yet. `make signoff` in the same clone resumes from its last finished stage.
-- Stage balance, error history: three ways of moving the older prediction products into its bank were tried, and each was slower than the clock (`runs/closing_a.rst`): a merged prediction bank (run `closing-a`, -166 ps after the tree's repair), a history bank with a copy (run `signoff-6`, -150 ps at placement and -97 ps in the tree's repair), and a history bank with error adders of its own (-98 ps at synthesis). The 44 error bits cannot drive the older products beside the newer ones within a cycle, so the bank stays one adder deep, at 235.9 ps in `signoff-5`.
+- The closing run `signoff-7` was routed and Vt-recovered but had not reached its sign-off step at this landing, so the RTL of 5a3f79b, the grid of 076aaf7 and the shift SDC of 54b93be have no sign-off verdict yet, and the routed figures above other than stage slack are those of `signoff-5`. `make signoff` in the same clone resumes from its last finished stage.
+- Stage balance, error history: three ways of moving the older prediction products into its bank were tried, and each was slower than the clock (`runs/closing_a.rst`): a merged prediction bank (run `closing-a`, -166 ps after the tree's repair), a history bank with a copy (run `signoff-6`, -150 ps at placement and -97 ps in the tree's repair), and a history bank with error adders of its own (-98 ps at synthesis). The 44 error bits cannot drive the older products beside the newer ones within a cycle, so the bank stays one adder deep, at 249.8 ps in `signoff-7`.
 - Stage balance, path metrics: 117.1 ps on the routed design of `signoff-7` (78.9 in `signoff-5`). The ACS recursion did not change, and its stage came out 38 ps lighter after Vt recovery in this run; nothing has been tried on it yet.
-- The early decision is closed: the TED's newest term now comes from the unregistered decision inside the best-state stage, and the stage reads 45.2 and 19.7 ps routed in `signoff-7` (222.1 in `signoff-5`).
 - DRC as run by sign-off covers 44 of the die's 216 windows a draw; three draws passed on `signoff-5`, and the other windows were not run.
-- Detailed routing takes 100 to 110 minutes at 12 threads, most of it in the first two passes on M2 end-of-line markers.
+- Detailed routing takes 100 to 135 minutes at 12 threads, most of it in the first three passes on M2 end-of-line markers.
 - Two survivors in the mutant draw of 5a3f79b (31 and 107, as in `signoff-5`), both argued unreachable in `doc/verification.rst`.
 - The sync run's own check in the generator finds one false mark on plain data, because a 32-position correlator sits only about three standard deviations above random data. Firmware must close the search window soon after the expected mark (`doc/integration.rst`).
 - The front end's model shows two limits of the timing loop: a 0.4-sample phase step in the weak direction slips one bit, and acquisition can settle 0.65 sample off the window centre, so the specification states a residual frequency error of 20 ppm over the 40,000-cycle gate.

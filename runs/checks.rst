@@ -94,3 +94,5 @@ The clean clone of commit bc43b8b ran ``.ci/run`` with an empty home folder in 2
 The clean clone of commit 73f7511 ran ``.ci/run`` with an empty home folder in 25 minutes, alone on the machine: design, bench, mutants and coverage passed (lock not applicable there), the latency report passed, the floorplan and chain check gave 64 passed and 0 failed with the chains ending on their ``scan_en`` gates, and the early sign-off run ended in SIGNOFF PARTIAL with its four checks passing.
 
 The clean clone of commit 6a867b7 ran ``.ci/run`` with an empty home folder and a bare environment in 25 minutes, alone on the machine: lock (not applicable there), design, bench, mutants and coverage passed, the latency report passed, the floorplan and chain check gave 64 passed and 0 failed after global placement, and the early sign-off run ended in SIGNOFF PARTIAL with its four checks passing.
+
+The clean clone of commit 54b93be ran ``.ci/run`` with an empty home folder and a bare environment in 21 minutes (1,277 s), with the parallel ``make ci`` and a flow of another clone in its tree repair beside it: design, bench, mutants and coverage passed (lock not applicable there), the latency report passed, the floorplan and chain check passed after global placement, and the early sign-off run ended in SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.

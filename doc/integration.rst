@@ -5,8 +5,9 @@ rdch is delivered as one flat hard block on ASAP7, signed off at 1.0 GHz at the 
 It takes two readers' samples from the analog front end, hands decisions to the LDPC decoder, and is configured over APB on a clock of its own.
 Function, ports and registers are defined in the specification and the interface specification, and these notes give what the SoC must provide around the block.
 
-Every figure below comes from run ``signoff-5`` (``make signoff`` from a clean checkout, commit 6a867b7 for the flow and aeab73e for the RTL, verdict SIGNOFF PASS), unless a table says otherwise.
-The closing run ``signoff-7`` (``make signoff`` from a clean clone at commit 5a3f79b) was still in detailed routing when these notes were updated, and only the tables marked "(run ``signoff-7``)" come from it.
+Every figure below comes from run ``signoff-7`` (``make signoff`` from a clean clone at commit 5a3f79b, whose sign-off had not finished when these notes were updated), unless a table or sentence names another run.
+The tables marked "(run ``signoff-5``)" keep the figures of run ``signoff-5`` (commit 6a867b7 for the flow and aeab73e for the RTL), because run ``signoff-7`` had not written them when these notes were updated.
+The power, drop, clock slew, parasitics and hold figures quoted in the text are those of run ``signoff-5`` as well.
 
 Placement
 ---------
@@ -14,7 +15,7 @@ Placement
 The block is a rectangle with its origin at the lower-left corner of the die.
 The abstract states no symmetry, so the block is placed in orientation R0 only, and the pin sides below hold as given.
 
-.. list-table:: Outline (run ``signoff-5``)
+.. list-table:: Outline (run ``signoff-7``, placed cells of run ``signoff-5``)
    :header-rows: 1
 
    * - figure
@@ -43,7 +44,7 @@ Pins
 Every signal pin is a rectangle at the die edge, on M4 at the west and east edges and on M5 at the north and south edges, on the track grid of its layer.
 Pins stand at least 0.4 um apart, except that the clock and reset pins lie among the APB pins, and come as close as 0.024 um to one of them (``rst_n`` and ``apb_pwdata[28]``).
 
-.. list-table:: Signal pins (run ``signoff-5``)
+.. list-table:: Signal pins (run ``signoff-7``)
    :header-rows: 1
 
    * - edge
@@ -82,8 +83,8 @@ Pins stand at least 0.4 um apart, except that the clock and reset pins lie among
      - M5, 0.024 x 0.084 um
      - x = 88.42 to 95.35 um
 
-The ``scan_in`` and ``scan_out`` pins were placed before the chains existed, so a chain's port wires can run about 150 um inside the block.
-The timing models give every input 0.6 to 1.5 fF of pin capacitance, except ``clk`` (9.2 fF at SS), ``pclk`` (6.2 fF) and ``scan_en`` (10.2 fF).
+The ``scan_in`` and ``scan_out`` pins were placed before the chains existed, so a chain's port wires can run far inside the block, up to 200 um (x plus y) from the pin to the chain's first or last flop in run ``signoff-7``.
+The timing models give every input 0.6 to 2.0 fF of pin capacitance, except ``clk`` (10.1 fF at SS), ``pclk`` (6.2 fF) and ``scan_en`` (3.6 fF).
 
 Routing over the block
 ----------------------
@@ -106,7 +107,7 @@ Supply pins
 
 VDD and VSS are pins on M9 only, written from the block's own grid.
 
-.. list-table:: Supply pins (run ``signoff-5``)
+.. list-table:: Supply pins (run ``signoff-7``)
    :header-rows: 1
 
    * - net
@@ -182,7 +183,7 @@ In mode ``shift`` both clocks run at 100 MHz.
 Each clock enters at its pin on the north edge and has its own tree, with the port registers held within a few ps of the mean arrival.
 Latency is the mean of the early and late arrival at each sink, with the SDC's derates and with the clock's source latency taken as 0.
 
-.. list-table:: Clock latency from the pin (run ``signoff-5``)
+.. list-table:: Clock latency from the pin (run ``signoff-7``, port registers of run ``signoff-5``)
    :header-rows: 1
 
    * - clock
@@ -193,36 +194,35 @@ Latency is the mean of the early and late arrival at each sink, with the SDC's d
      - port registers from the mean, at most
    * - ``clk``
      - SS
-     - 313.0 / 337.3 / 355.1 ps
-     - 42.1 ps
-     - 355.0 / 373.1 ps
+     - 349.9 / 363.2 / 380.3 ps
+     - 30.4 ps
+     - 377.0 / 398.0 ps
      - 7.4 ps
    * - ``clk``
      - FF
-     - 185.2 / 198.1 / 207.8 ps
-     - 22.6 ps
-     - 206.2 / 228.7 ps
+     - 205.4 / 212.7 / 221.8 ps
+     - 16.4 ps
+     - 219.2 / 243.7 ps
      - 5.5 ps
    * - ``pclk``
      - SS
-     - 186.0 / 196.0 / 202.6 ps
-     - 16.6 ps
+     - 187.0 / 193.8 / 208.7 ps
+     - 21.7 ps
      -
      - 4.8 ps
    * - ``pclk``
      - FF
-     - 108.3 / 114.5 / 119.4 ps
-     - 11.1 ps
+     - 107.4 / 113.2 / 121.2 ps
+     - 13.8 ps
      -
      - 3.9 ps
 
-The figures are those of ``build/reports/clock_report.txt`` and of the sign-off's port skew check.
-The clock report extracts its own parasitics, so the SS and FF latencies were measured again on the routed database with the view SPEF and the Liberty of each corner, one openroad session per corner. They agree with the table to the 0.1 ps shown.
+The clock report of run ``signoff-7`` had not been written when these figures were taken, so the latencies were measured on its routed database with the view SPEF and the Liberty of each corner, one openroad session per corner, as the clock report measures them. The port registers' figures are those of the sign-off's port skew check of run ``signoff-5``.
 The clock slew at TT is 22.3 ps at most.
-The timing models give the ``clk`` tree as 270.3 ps (min) and 339.4 ps (max) at SS and 167.0 and 215.2 ps at FF, and the ``pclk`` tree as 156.4 and 180.1 ps at SS and 95.1 and 109.9 ps at FF (rising edge).
+The timing models give the ``clk`` tree as 305.4 ps (min) and 361.3 ps (max) at SS and 186.6 and 229.0 ps at FF, and the ``pclk`` tree as 156.0 and 185.4 ps at SS and 93.6 and 111.1 ps at FF (rising edge).
 
-Every port budget counts from the mean arrival at the registers, so the SoC tree must treat each clock pin of the block as a sink whose registers lie one mean latency behind it, by 337.3 ps at SS and 198.1 ps at FF for ``clk`` and by 196.0 and 114.5 ps for ``pclk``.
-The block's tree is 1.70 times slower at SS than at FF. An offset that the SoC builds to match it should be made of the kit's cells as well, so that it tracks across the corners.
+Every port budget counts from the mean arrival at the registers, so the SoC tree must treat each clock pin of the block as a sink whose registers lie one mean latency behind it, by 363.2 ps at SS and 212.7 ps at FF for ``clk`` and by 193.8 and 113.2 ps for ``pclk``.
+The block's tree is 1.71 times slower at SS than at FF. An offset that the SoC builds to match it should be made of the kit's cells as well, so that it tracks across the corners.
 Whatever offset is left between the block's mean arrival and the SoC registers that exchange data with it comes out of the SoC's side of the port budgets.
 
 Port budgets
@@ -305,9 +305,9 @@ In shift the clocks run at 10 ns, so 4,000 ps is 40% of the period.
 
 The timing models turn these budgets into arcs at the clock pins.
 The table gives their worst values as read from the views, for a 5 fF load where the arc depends on the load.
-Run ``signoff-5`` did not compare these arcs with the block's own port timing.
+Run ``signoff-7`` did not compare these arcs with the block's own port timing.
 
-.. list-table:: Port arcs of the timing models (run ``signoff-5``)
+.. list-table:: Port arcs of the timing models (run ``signoff-7``)
    :header-rows: 1
 
    * - ports
@@ -316,42 +316,42 @@ Run ``signoff-5`` did not compare these arcs with the block's own port timing.
      - FF, setup / hold
      - FF, clock to output
    * - ``afe_sample*``
-     - -94.7 / 170.3 ps
+     - -65.2 / 149.9 ps
      -
-     - -86.5 / 121.9 ps
+     - -78.7 / 112.4 ps
      -
    * - ``fmt_*``
-     - -126.8 / 175.9 ps
+     - -82.7 / 135.2 ps
      -
-     - -96.9 / 123.5 ps
+     - -77.5 / 106.2 ps
      -
    * - ``afe_gain*``, ``afe_offset*``
      -
-     - 654.9 ps
+     - 672.0 ps
      -
-     - 345.7 ps
+     - 354.3 ps
    * - ``dec_*``
      -
-     - 580.4 ps
+     - 607.1 ps
      -
-     - 316.3 ps
+     - 331.7 ps
    * - ``apb_*`` inputs
-     - 44.6 / 25.5 ps
+     - 47.1 / 23.9 ps
      -
-     - -1.1 / 37.7 ps
+     - 0.6 / 38.7 ps
      -
    * - ``apb_*`` outputs
      -
-     - 359.9 ps
+     - 362.3 ps
      -
-     - 189.4 ps
+     - 192.5 ps
    * - ``scan_en``
-     - 1,538.5 / 259.6 ps
+     - 1,587.7 / 241.6 ps
      -
-     - 1,007.6 / 161.9 ps
+     - 942.0 / 152.1 ps
      -
 
-The setup arc of ``scan_en`` against ``clk`` (1,476.6 ps at SS) is longer than the functional period, so the SoC's functional mode must hold ``scan_en`` at 0, as the block's does.
+The setup arc of ``scan_en`` against ``clk`` (1,465.3 ps at SS) is longer than the functional period, so the SoC's functional mode must hold ``scan_en`` at 0, as the block's does.
 
 Resets and configuration
 ------------------------
@@ -442,27 +442,36 @@ Its paths into the ``pclk`` flops, clock gates and chain ends cross between the 
 They are bounded by one shift period instead, ``set_max_delay -ignore_clock_latency 10000`` from ``scan_en`` to ``pclk``, and their hold falls under the crossing's hold exception, so it is not timed.
 The SoC must let ``scan_en`` settle at the ``pclk`` flops within one shift period.
 
-Run ``signoff-5`` still held ``scan_en`` by case analysis in both modes, so its sign-off includes no ``scan_en`` path.
-The table below was measured on its database with the shift SDC of that run and the case analysis removed, which timed ``scan_en`` against ``clk`` only. It predates the committed shift SDC.
+The sign-off report of run ``signoff-7`` had not been written when these notes were updated, so its own figures for mode ``shift`` are not given here.
+The paths from ``scan_en`` were timed on the database of run ``signoff-7`` with the committed shift SDC, one openroad session per corner with that corner's Liberty and the view SPEF.
+The setup slack of the ``pclk`` rows is taken against the 10,000 ps bound, less the tester's 4,000 ps at ``scan_out[13:15]``.
 
-.. list-table:: scan_en in shift, ``clk`` side (database of run ``signoff-5``)
+.. list-table:: scan_en in shift (database of run ``signoff-7``)
    :header-rows: 1
 
    * - endpoints
      - setup, SS / FF
      - hold, SS / FF
-   * - SE of the ``clk`` scan flops
-     - 4,021.7 / 4,759.9 ps
-     - 22.3 / 4.7 ps
-   * - test enable of the ``clk`` clock gates
-     - not measured apart
-     - 136.7 / 77.5 ps
+   * - SE of the ``clk`` scan flops (5,403)
+     - 4,082.4 / 4,840.8 ps
+     - 39.3 / 15.6 ps
+   * - test enable of the ``clk`` clock gates (169)
+     - 4,041.5 / 4,822.8 ps
+     - 127.3 / 64.3 ps
    * - ``scan_out[0:12]``, through the chain-end gates
-     - 1,603.5 / 1,758.1 ps
-     - 143.7 / 69.7 ps
+     - 1,545.3 / 1,711.0 ps
+     - 133.9 / 68.6 ps
+   * - SE of the ``pclk`` scan flops (944)
+     - 3,782.3 / 4,675.5 ps
+     - not timed
+   * - test enable of the ``pclk`` clock gates (3)
+     - 3,812.6 / 4,703.7 ps
+     - not timed
+   * - ``scan_out[13:15]``, through the chain-end gates
+     - 1,181.9 / 1,513.8 ps
+     - not timed
 
-Each corner had an openroad session of its own with that corner's Liberty and the view SPEF.
-The paths into the ``pclk`` domain were not measured, because that SDC times ``scan_en`` against ``clk`` only.
+The worst setup path from ``scan_en`` ends at ``scan_out[13]`` and the worst hold path at ``u_sova.u_buffer.g_buffer[0].g_row[58].row_q[0]/SE``.
 
 SRAM views
 ----------
@@ -544,8 +553,8 @@ Notes on the views:
 Open items and known limits
 ---------------------------
 
-- ``scan_en`` is being moved from case analysis to timing in shift. Until a run signs it off, the only figures are the measurements above.
-- DRC as sign-off runs it covers 44 of the die's 216 windows a draw. Three draws passed, and at least 84 windows were not run.
+- ``scan_en`` is timed in mode ``shift`` by the committed SDC, except its hold at the ``pclk`` flops. Run ``signoff-7`` is the first to sign it off, and its sign-off had not finished when these notes were updated, so the only figures are the measurements above.
+- DRC as sign-off runs it covers 44 of the die's 216 windows a draw. Three draws on the layout of run ``signoff-5`` passed, and at least 84 of its windows were not run. The DRC of run ``signoff-7`` had not run when these notes were updated.
 - Hold at FF has 5.8 ps of slack, at the SI pin of ``u_eq.g_adapted[9].store[5]``, against the 10 ps margin that the flow keeps for flat SoC timing.
 - The SRAM figures are estimates (see `SRAM views`_), and the GDS holds no SRAM layout.
 - Both SPEF files carry one RC corner.

@@ -541,7 +541,7 @@ Each session checks what it wrote, renames a faulty view to ``*.bad`` (a faulty 
      - ``make views``
      - ``build/views/rdch_shift.sdc``
      - mode ``shift``
-     - periods of 10,000 ps, the same port and constraint checks, and ``scan_en`` free, with a minimum and a maximum delay against ``clk`` and the 10,000 ps bound into ``pclk``. The check of run ``signoff-5`` still required ``scan_en`` held at 1.
+     - periods of 10,000 ps, the same port and constraint checks, and ``scan_en`` free, with a minimum and a maximum delay against ``clk`` and the 10,000 ps bound into ``pclk``.
 
 Notes on the views:
 

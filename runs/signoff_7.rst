@@ -107,6 +107,6 @@ Vt recovery swapped 36,401 cells and ended with setup +15.0 ps, hold +19.3 ps at
 Not yet run
 -----------
 
-At this record fill, extraction, GDS, the views, the sign-off command, the project reports, the scan shift and the reset simulation had not finished on this design.
+Fill, extraction, the GDS and every view of ``make views`` were built, each with its own check passing (the shift SDC view with ``scan_en`` free, 166 ports with budgets). At this record the sign-off command, the project reports, the scan shift and the reset simulation had not finished on this design.
 
 .. _closing_a: closing_a.rst

@@ -27,7 +27,7 @@ The floorplan keeps the outline frozen with the RTL since commit 18c3424 (`RDCH_
 
 The routed figures come from run `signoff-5`: `make signoff NUM_CORES=8` from a clean checkout of commit d4e763a, with the via repair of commit 6a867b7 and `make signoff` run again in the same clone from Vt recovery on (`SIGNOFF PASS rdch: 27 passed`, details in `runs/signoff_5.rst`). Its RTL is that of aeab73e.
 
-The closing run `signoff-7` (`make signoff NUM_CORES=8` from a clean clone of commit 5a3f79b, whose RTL adds the TED move of 7d1a56d, with the grid of 076aaf7 and the shift SDC of 54b93be) had finished detailed routing (0 markers after five passes, 133 minutes) and Vt recovery, and was in the stages after them when this commit landed. Its figures so far: synthesis 58,171 cells with buffers, no global-route overflow, 0 router markers, and after Vt recovery setup +15.0 ps and hold +19.3 ps (SS) and +3.4 ps (FF) as the flow measures them on its extraction, with 36,401 cells swapped. Its sign-off has not run, so no routed figure below is from it.
+The closing run `signoff-7` (`make signoff NUM_CORES=8` from a clean clone of commit 5a3f79b, whose RTL adds the TED move of 7d1a56d, with the grid of 076aaf7 and the shift SDC of 54b93be) had finished detailed routing (0 markers after five passes, 133 minutes), Vt recovery, fill, extraction, the GDS and every view of `make views` (abstract, netlist, SPEF at both corners, Liberty at SS and FF, SDC for `func` and `shift`, each with its own check), and was in the sign-off command when this commit landed. Its figures so far: synthesis 58,171 cells with buffers, no global-route overflow, 0 router markers, and after Vt recovery setup +15.0 ps and hold +19.3 ps (SS) and +3.4 ps (FF) as the flow measures them on its extraction, with 36,401 cells swapped. Its sign-off has not run, so no routed figure below is from it.
 
 | target | limit | measured | source |
 |---|---|---|---|

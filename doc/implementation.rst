@@ -622,7 +622,8 @@ The banks held to 0 to 80 ps are the following, for both readers where each read
 - the interpolator products and output ``z``
 - every equalizer chain register (taps 1 to ``EQ_TAPS`` - 1, with ``EQ_TAPS`` read from ``rtl/rdch.sv``) and the partial sum
 - the error history (``u_npbm.error_prev``), both prediction terms (``u_npbm.first``, ``u_npbm.second``) and the branch metrics
-- the path metrics and the early decision, whose bank holds ``u_acs.early_bit`` and each reader's ``u_fe*.u_timing.newest_product``, formed from ``early_next`` in the same best-state stage
+- the path metrics, whose bank also holds the borrows out of the two low bits of the pairwise metric differences (``u_acs.low_borrow``), formed from the new metrics in the ACS stage
+- the early decision, whose bank holds ``u_acs.early_bit`` and each reader's ``u_fe*.u_timing.newest_product``, formed from ``early_next`` in the same best-state stage
 - the TED target products and partial error, the proportional and increment terms, the integrator and the phase register
 
 The window (with the input register), the regressor lines, the TED's delayed copies (``p_delay1``, ``g0_product_prev``, ``g1_product_prev``, ``early_prev``) and the LMS update (``y_sum``, the error candidates, halves and sign, the coefficient stores) are listed with their slack and not judged.

@@ -48,16 +48,30 @@ module rdch_acs (
   end
 
   // PAIRWISE COMPARISONS
-  // The 28 comparisons of the registered metrics open the best-state stage, so the add-compare-select stage holds
-  // the recursion alone. Pair (h, l) with h > l is bit h (h - 1) / 2 + l, set when state h has the lower metric.
+  // Pair (h, l) with h > l is bit h (h - 1) / 2 + l, set when state h has the lower metric. The borrow out of the
+  // two low bits of each difference is formed from the new metrics in the add-compare-select stage, where the path
+  // metrics had slack to spare, and the best-state stage subtracts only the upper eight bits.
+  localparam int SPLIT = 2;
+
+  logic [27:0] low_borrow_next;
+  logic [27:0] low_borrow;
   logic [27:0] ahead;
 
   for (genvar h = 1; h < 8; h++) begin : g_high
     for (genvar l = 0; l < h; l++) begin : g_low
-      logic [9:0] lead;
+      logic [9-SPLIT:0] lead;
 
-      assign lead = path_metric[h] - path_metric[l];
-      assign ahead[h*(h-1)/2+l] = lead[9];
+      assign low_borrow_next[h*(h-1)/2+l] = metric_next[h][SPLIT-1:0] < metric_next[l][SPLIT-1:0];
+      assign lead = path_metric[h][9:SPLIT] - path_metric[l][9:SPLIT] - (10-SPLIT)'(low_borrow[h*(h-1)/2+l]);
+      assign ahead[h*(h-1)/2+l] = lead[9-SPLIT];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_borrow <= '0;
+    end else begin
+      low_borrow <= low_borrow_next;
     end
   end
 

@@ -73,6 +73,27 @@ from = ["u_rst_pclk.rst"]
 modes = ["func"]
 reason = "the pclk reset enters clk through its own two-flop synchronizer, which has no reset, so that a clk reset can neither hide nor stretch it"
 
+# scan_en is free in shift, so that mode's search reaches the reset pins too
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.first_stage"]
+modes = ["shift"]
+reason = "the tester holds rst_n released through shift, and it reaches only the clk reset synchronizer as in func"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_pclk.first_stage"]
+modes = ["shift"]
+reason = "the tester holds presetn released through shift, and it reaches only the pclk reset synchronizer as in func"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_pclk.rst"]
+modes = ["shift"]
+reason = "the pclk reset enters clk through its own two-flop synchronizer in shift as in func"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.cfg_held", "u_apb.coef_held"]

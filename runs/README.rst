@@ -190,13 +190,13 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - `closing_a`_
    * - ``signoff-7``
      - 5a3f79b (TED term in the best-state stage, detector banks of ``signoff-5``), grid of 076aaf7, shift SDC of 54b93be
-     - detailed route, 0 markers; the later stages in progress at this record
-     - -1.8 (global route)
-     - -2.3
-     - +10.0 (global route)
+     - sign-off: ``SIGNOFF FAIL``, 26 passed, crossings failed (3 reset crossings unlisted in shift); stage slack 2 of 41 over 80 ps
+     - +15.0 (sign-off)
      - 0
-     - 0 (router)
-     - 58,171 cells at synthesis, 4,215 hold buffers
+     - +8.0 (FF)
+     - 0
+     - 0 (router), 0 in 44 DRC windows
+     - 54,526 logic cells, 8,602.5 um2 of cells
      - `signoff_7`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01

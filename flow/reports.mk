@@ -5,8 +5,9 @@ REPORT_DB ?= $(RDCH_BUILD)/results/6_final.odb
 REPORT_NETLIST ?= $(RDCH_BUILD)/results/6_final.v
 REPORT_DIR ?= build/reports
 REPORT_THREADS ?= 2
+DETECTOR_LATENCY_BUILD ?= build/detector_latency
 
-.PHONY: reports stage-slack clock-report cell-report latency-netlist
+.PHONY: reports stage-slack clock-report cell-report latency-netlist detector-latency
 
 stage-slack:
 	scripts/stage_slack --db $(REPORT_DB) --report $(REPORT_DIR)/stage_slack.txt --threads $(REPORT_THREADS)
@@ -20,14 +21,18 @@ cell-report:
 latency-netlist:
 	$(ALL_VT_LIBS_ENV) python3 scripts/loop_latency.py --netlist $(REPORT_NETLIST) --report $(REPORT_DIR)/loop_latency.txt
 
+detector-latency:
+	scripts/detector_latency --netlist $(REPORT_NETLIST) --report $(REPORT_DIR)/detector_latency.txt \
+	  --build $(DETECTOR_LATENCY_BUILD)
+
 # Every report runs, and the target fails at the end if any of them failed
 reports:
 	@failed=""; \
-	for report in stage-slack clock-report cell-report latency-netlist; do \
+	for report in stage-slack clock-report cell-report latency-netlist detector-latency; do \
 	  $(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
 	done; \
 	if [ -n "$$failed" ]; then \
 	  echo "REPORTS FAIL:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "REPORTS PASS: stage-slack clock-report cell-report latency-netlist"
+	echo "REPORTS PASS: stage-slack clock-report cell-report latency-netlist detector-latency"

@@ -658,6 +658,72 @@ Loop latency on the netlist
 Clock pins, and SI and SE of the scan flops, are not followed, so the scan chains give the count no shortcut.
 Window position 0 is found under its alias ``sample_q`` as well as under ``window``.
 
+Model comparison
+^^^^^^^^^^^^^^^^
+
+``make model-compare`` runs ``scripts/model_compare``, which times the ports of the routed block and of its timing models under the same constraints and compares them port by port.
+It reads the views in ``build/views/`` and the final database that they were written from, and writes ``build/reports/model_compare.txt``.
+``make reports`` does not run it.
+
+Each corner has two openroad sessions of its own, because OpenSTA mixes the corners when both are loaded:
+
+- The flat session reads the final database, the view SPEF of the corner (``rdch_slow.spef`` or ``rdch_fast.spef``) and the cell Liberty of the corner with the RVT twins of its LVT files.
+- The model session reads the same cell Liberty, the model (``rdch_ss.lib`` or ``rdch_ff.lib``) and a generated top that instantiates ``rdch`` with every signal port wired to a top port of the same name. The technology LEF and ``rdch.lef`` are read only so that openroad can link the top.
+
+Both sessions time the ports as ``flow/timing_model.tcl`` does when it writes the models: ``constraints/rdch_func.sdc`` with ``::clock_tree_built`` and ``::rdch_ideal_drive`` set, ``scan_en`` released from its case analysis, clock source latency 0 and propagated clocks.
+
+The port budgets need care, because ``at_mean_arrival`` refers them to a register near the mean clock arrival and the model has no registers.
+The flat session records every ``set_input_delay`` and ``set_output_delay`` with its reference pin and that pin's late and early clock arrival.
+The model session moves the same call by those arrivals, the late one for ``-max`` and the early one for ``-min`` as OpenSTA applies a reference pin, so that an input delay grows by the arrival and an output delay shrinks by it.
+Both sessions then see identical budgets.
+
+The slack of a data port (every port but ``clk``, ``pclk`` and the supplies) is that of its worst setup or hold path, from the input or into the output, over all path groups.
+For each corner and port group (``afe_``, ``fmt_``, ``dec_``, ``apb_``, ``scan_``, and ``rst_n`` with ``presetn`` as resets) the report gives the worst flat and model slack and the largest difference, where a difference is model minus flat slack.
+Every fault follows, and then the verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - condition
+   * - missing
+     - a port of the block without a pin in the model, or a pin of the model that the block lacks
+   * - direction
+     - a pin with another direction than the port, or a clock on one side only
+   * - untimed
+     - a setup or hold check that one side times and the other leaves untimed
+   * - optimistic
+     - model slack more than 1 ps above the flat slack, which would hide a miss at the top
+   * - pessimistic
+     - model slack more than 5 ps below the flat slack
+
+We allow 5 ps of pessimism because, with the derates left out of both sessions, the input checks of the models of run ``signoff-7`` matched the block to a fraction of a picosecond, so the comparison adds no error of its own and a larger pessimism is margin that the model takes from the SoC.
+A missing input, a session that stops or crashes, and a line of a session's figures that does not read also fail the comparison.
+A port without a pin in the model stops the model session with the port names, because OpenSTA would crash on that top later.
+
+The models of run ``signoff-7`` fail the comparison at both corners, for reasons that lie in ``write_timing_model`` as far as we measured:
+
+- The setup and hold arcs of the inputs carry no derate, while the flat paths carry the derates of ``constraints/rdch_common.sdc``, so every input is optimistic in both checks. With the derates left out of both sessions the inputs agree.
+- Each output has one clock-to-output arc, which serves both checks. It is longer than the block's own late path even without derates, so setup is pessimistic beyond the limit, and hold, which takes the same arc with the early derate, is optimistic.
+- ``rst_n``, ``presetn`` and the paths from ``scan_en`` across the clock domains are bounded by ``set_max_delay -ignore_clock_latency``. The setup arcs of the model already contain the latency of the capturing clock, which the exception removes in the block only, so the model is optimistic there by about that latency.
+
+The check was run once on each of two bad copies of ``rdch_ss.lib``, with the database of run ``signoff-7`` and ``--views`` naming a folder that held the views of that run with the copy in place of the model.
+The command was ``scripts/model_compare --views DIR --db FILE --report FILE``.
+Because the unmodified views fail as well, the shifted arc shows as an SS fault of ``fmt_read_gate`` that turns from optimistic to pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of ``rdch_ss.lib``
+     - verdict line
+     - fault that names the change
+   * - setup arc of ``fmt_read_gate`` 50 ps later (rise and fall)
+     - ``MODEL COMPARE FAIL: 660 faults at SS and FF (optimistic 497, pessimistic 163)``
+     - ``SS fmt_read_gate setup: model 215.9 ps, block 240.3 ps, pessimistic by 24.5 ps``
+   * - pin ``dec_valid`` removed
+     - ``MODEL COMPARE FAIL: the SS model session stopped: Error: model_compare, 440 ports of the block without a pin in the model: dec_valid``
+     - the verdict line itself
+
 Make targets
 ------------
 

@@ -45,3 +45,11 @@ views: final
 	$(call view_session,lib_ff,rdch_ff.lib,timing_model,$(VIEW_SPEF) $(VIEW_FUNC_SDC),RDCH_VIEW_CORNER=fast)
 	$(call view_session,sdc_func,rdch_func.sdc,mode_sdc,$(VIEW_SPEF) $(VIEW_FUNC_SDC),RDCH_VIEW_MODE=func)
 	$(call view_session,sdc_shift,rdch_shift.sdc,mode_sdc,$(VIEW_SPEF) $(VIEW_SHIFT_SDC),RDCH_VIEW_MODE=shift)
+
+# MODEL COMPARISON
+# Port slack of the timing models against that of the routed block, at SS and FF
+.PHONY: model-compare
+
+model-compare:
+	scripts/model_compare --views $(RDCH_VIEWS) --db $(RDCH_FINAL).odb --report $(REPORT_DIR)/model_compare.txt \
+	  --threads $(REPORT_THREADS)

@@ -608,8 +608,12 @@ Timing is in mode ``func`` at SS with the slow Liberty files of ``RDCH_LIBS``, a
      - ``scripts/loop_latency.py --netlist``
      - ``loop_latency.txt``
      - the loop count in the netlist equals ``LOOP_EDGES_*`` at every window offset, and is at most 15
+   * - ``detector-latency``
+     - ``scripts/detector_latency``
+     - ``detector_latency.txt``
+     - the first and last data bit of a sector leave the routed netlist 401 cycles after their samples, one bit per data sample
 
-``make reports`` runs all four, goes on past a failing one and fails at the end if any failed.
+``make reports`` runs all five, goes on past a failing one and fails at the end if any failed.
 ``REPORT_DB``, ``REPORT_NETLIST`` and ``REPORT_DIR`` point them at another database, netlist or folder.
 
 Stage slack
@@ -657,6 +661,17 @@ Loop latency on the netlist
 ``scripts/loop_latency.py --netlist FILE`` reads the flat gate netlist, takes pin directions and register cells from the Liberty files of ``RDCH_LIBS``, and counts the loop as the RTL mode does.
 Clock pins, and SI and SE of the scan flops, are not followed, so the scan chains give the count no shortcut.
 Window position 0 is found under its alias ``sample_q`` as well as under ``window``.
+
+Detector latency on the netlist
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We measure the detector's output latency on the routed netlist with ``make detector-latency``, which simulates the netlist with the kit's RVT cell models on the reset bench's sector and writes ``build/reports/detector_latency.txt``.
+The first data sample is located from the rise of ``dec_sync_found`` (nine edges earlier), and the last is the last sample of the read gate.
+We count the edge that captures a sample as edge 1, as the specification does for the timing loop.
+The expected 401 cycles are read from the specification's table of sizes and margins when the script runs.
+On the routed netlist of run ``signoff-7`` both the first and the last data bit left the block 401 cycles after their samples, and ``dec_valid`` was high for 158 cycles in one run, one per data sample (``DETECTOR LATENCY PASS``).
+A copy of that netlist with the ``dec_valid`` port register bypassed measured 400 cycles and failed.
+The case is one short sector at the middle window offset, so other offsets and replays rest on the bench's cycle-exact comparison with the model.
 
 Model comparison
 ^^^^^^^^^^^^^^^^

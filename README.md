@@ -19,6 +19,7 @@ The RTL was frozen at commit 00db2ef, at `EQ_TAPS` = 8. Every later change to `r
 | 7d1a56d | TED's newest term formed from `early_next` in the best-state stage; a merged prediction bank in the detector | stage-slack report of `signoff-5` (early decision 222.1 ps, error history 235.9 ps) |
 | 306bf91 | merged bank split again into `first`, `history` and the copy `second` | tree repair of `closing-a` (-166 ps) |
 | 5a3f79b | detector terms back to the bank of bare errors of `signoff-5`; the TED move kept | `first` and `history` at -146 and -150 ps after placement in `signoff-6` |
+| 6d219d0 | the borrow out of the two low bits of each pairwise metric comparison registered in the ACS stage (`u_acs.low_borrow`) | stage-slack report of `signoff-7` (path metrics 117.1 ps, with the ACS word and relative metrics binding the shared logic at 16.3 and 18.6 ps) |
 
 Each keeps every cycle count (loop 13, 14 and 15 edges, detector 401 cycles) and the model bit-exact.
 The floorplan keeps the outline frozen with the RTL since commit 18c3424 (`RDCH_DIE_WIDTH` and `RDCH_DIE_HEIGHT` in `flow/stages.mk`): a core of 177.12 x 110.70 um in a die of 179.28 x 112.86 um (20,233.54 um2, the `die_area_um2` goal).

@@ -241,7 +241,8 @@ Results
 
 With the RTL of this tree, all twelve runs pass in Verilator with ``+period_ns=1.0``, and ``workload`` prints ``FIGURE bits_per_kcycle 1000``.
 The eleven runs before ``align`` were also run from random power-up states (``--x-initial unique`` with three seeds) and from all ones, and passed.
-``align`` has not yet been through gate-level simulation, coverage or the mutant check.
+``align`` passed sign-off's gate-level runs on the synthesized and the final netlist of run ``signoff-7``, and its bench of twelve runs was the one that measured coverage and ran the mutants there.
+It has not been run from random power-up states.
 
 The generator's own checks pass in eleven runs and fail in one:
 

@@ -106,3 +106,14 @@ The chain of synthesis, floorplan, global placement and early run takes 1,321 s 
 The rebuffering in the timing-driven rounds of global placement and the ABC run in synthesis are the largest parts, both on one thread.
 Changing them is a decision for the flow and was not tried here.
 The mutant proofs give up after about a minute, so a heavy load beside synthesis could turn a slow proof into a survivor. This run kept the same two survivors.
+
+Later measurements
+------------------
+
+The rehearsal of commit 54b93be, from a clean clone with an empty home folder, took 1,277 s with the parallel ``make ci`` while a flow of another clone ran its tree repair beside it (`checks`_).
+CI's own run of commit 8ae8b64, which has the same ``make ci``, took 1,545 s, as long as its run of the sequential ``make ci`` at 6a867b7 (1,543 s).
+The parallel order therefore gained about four minutes in the rehearsals and nothing in CI itself.
+CI's log is not kept in the repository, so where those minutes go there is not known. A share of cores smaller than the machine's would explain it, since the function checks at 8 threads then compete with synthesis and placement, but this was not measured.
+The aim of 20 minutes is still not reached.
+
+.. _checks: checks.rst

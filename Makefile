@@ -85,7 +85,7 @@ signoff: final
 	@failed=""; \
 	for step in gds views; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	signoff run signoff/rdch.toml -j $(NUM_CORES) --record || failed="$$failed signoff"; \
-	for step in reports scan-shift reset-sim; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	for step in reports model-compare scan-shift reset-sim; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -67,14 +67,32 @@ read_spef -corner fast [lindex $spef_files 1]
 file delete {*}$spef_files
 
 # MEASURES
+# The slacks come from a path search. After some 35,000 swaps worst_slack and total_negative_slack can keep a stale
+# worst endpoint (-861 ps against no path under -50 ps in report_checks, run signoff-8), so they are not used.
+proc path_slack {type args} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $type {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc path_tns {} {
+  set total 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return $total
+}
+
 # Leakage in uW at SS, in total and for sequential, combinational, clock and macro cells
 proc measure {} {
   set power [sta::design_power [sta::find_scene slow]]
   return [dict create \
-    setup [worst_slack -max] \
-    tns [total_negative_slack -max] \
-    hold_slow [worst_slack -min -corner slow] \
-    hold_fast [worst_slack -min -corner fast] \
+    setup [path_slack max] \
+    tns [path_tns] \
+    hold_slow [path_slack min -corner slow] \
+    hold_fast [path_slack min -corner fast] \
     leakage [lmap index {2 6 10 14 18} {expr {[lindex $power $index] * 1e6}}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]

@@ -43,7 +43,7 @@ First review
      - With one detector input and one set of decisions for both timing loops, the two phases are equal, so a 0.3 T lag of reader 1 is never removed and the LMS builds a fractional delay instead.
      - moderate
      - Each reader's TED uses its own partial sum. The main taps are programmed, not adapted.
-     - ``workload`` with a 0.3 T reader offset; both phases settle. ``align`` with reader 1 0.3 T ahead and 0.3 T behind (twelve runs pass on commit 5a3f79b, the RTL of ``signoff-7``)
+     - ``workload`` with a 0.3 T reader offset; both phases settle. ``align`` with reader 1 0.3 T ahead and 0.3 T behind (twelve runs pass on commit 6d219d0, and in the gate-level runs of the closing run ``signoff-8``)
    * - 6
      - Sliced samples lose the mark under a 1+D-like target: found about 57% of the time, and random data passes about once per 300 positions.
      - moderate
@@ -73,7 +73,7 @@ First review
      - Stage balance of 0 to 80 ps cannot come from sizing alone, since a register hop has about 870 ps of slack.
      - serious
      - The stages are the banks on the loop and the equalizer data path. Light steps are merged so each stage carries 600 to 900 ps of LVT logic.
-     - ``scripts/stage_slack`` (``make stage-slack``). On the routed design of run ``signoff-5``, after Vt recovery and with the comparisons moved into the best-state stage, 2 of 40 stages lie over 80 ps: the error history (236 ps) and the early decision (222 ps); the path metrics read 78.9 ps. Three attempts to fill the error history missed the clock (runs ``closing-a`` and ``signoff-6``, and a synthesis trial), and the TED's newest term moved into the early decision's stage (122.6 and 108.6 ps at global route in the closing run ``signoff-7``, which had not finished routing at this record)
+     - ``scripts/stage_slack`` (``make stage-slack``) on the routed design of the closing run ``signoff-8``: 2 of 41 stages over 80 ps, the error history (121.4 ps, whose worst path is the reset; three attempts to fill it missed the clock in runs ``closing-a`` and ``signoff-6`` and a synthesis trial) and the early decision of reader 1 (82.5 ps). The TED's newest term in the best-state stage (run ``signoff-7``) and the comparison split into the ACS stage (``signoff-8``) brought the early decision from 222 ps and the path metrics from 117 ps into the window, which reader 1 then left by 2.5 ps
    * - 12
      - SRAM hold repair and shift-mode hold need about 3,600 buffers against 2,000 planned.
      - moderate

@@ -198,6 +198,16 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - 0 (router), 0 in 44 DRC windows
      - 54,526 logic cells, 8,602.5 um2 of cells
      - `signoff_7`_
+   * - ``signoff-8``
+     - 6d219d0 (the low bits of the pairwise comparisons in the ACS stage), flow of 418f788 from Vt recovery on
+     - sign-off: ``SIGNOFF PASS``, 27 passed; stage slack 2 of 41 over 80 ps (error history 121.4, early decision of reader 1 82.5)
+     - +0.8 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (router), 0 in the DRC windows drawn
+     - 53,859 logic cells, 8,495.2 um2 of cells
+     - `signoff_8`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -253,3 +263,4 @@ Each square of 1.08 um is drawn in the unit with the most cell area in it, or in
 .. _ci_time: ci_time.rst
 .. _closing_a: closing_a.rst
 .. _signoff_7: signoff_7.rst
+.. _signoff_8: signoff_8.rst

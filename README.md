@@ -7,7 +7,7 @@ It is built flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with `EQ_TAPS` = 8.
 
 ![rdch floorplan by unit](runs/floorplan_units.png)
 
-The picture shows the die of run `signoff-5` with its seven SRAMs and the standard cells coloured by unit (`make unit-picture`): the sample-buffer SRAMs on the west edge with the front ends and the equalizer beside them, the branch metrics and ACS in the middle, and the backward pass in the south-east next to its SRAMs in the east column. The routed picture is `runs/routed.png`.
+The picture shows the die of the closing run `signoff-8` with its seven SRAMs and the standard cells coloured by unit (`make unit-picture`): the sample-buffer SRAMs on the west edge with the front ends and the equalizer beside them, the branch metrics and ACS in the middle, and the backward pass in the south-east next to its SRAMs in the east column. The routed picture is `runs/routed.png`.
 
 ## RTL freeze
 
@@ -26,32 +26,30 @@ The floorplan keeps the outline frozen with the RTL since commit 18c3424 (`RDCH_
 
 ## Targets against measured figures
 
-The routed figures come from run `signoff-5`: `make signoff NUM_CORES=8` from a clean checkout of commit d4e763a, with the via repair of commit 6a867b7 and `make signoff` run again in the same clone from Vt recovery on (`SIGNOFF PASS rdch: 27 passed`, details in `runs/signoff_5.rst`). Its RTL is that of aeab73e.
-
-The closing run `signoff-7` (`make signoff NUM_CORES=8` from a clean clone of commit 5a3f79b, whose RTL adds the TED move of 7d1a56d, with the grid of 076aaf7 and the shift SDC of 54b93be) had finished detailed routing (0 markers after five passes, 133 minutes), Vt recovery, fill, extraction, the GDS and every view of `make views` (abstract, netlist, SPEF at both corners, Liberty at SS and FF, SDC for `func` and `shift`, each with its own check), and was in the sign-off command when this commit landed. Its figures so far: synthesis 58,171 cells with buffers, no global-route overflow, 0 router markers, and after Vt recovery setup +15.0 ps and hold +19.3 ps (SS) and +3.4 ps (FF) as the flow measures them on its extraction, with 36,401 cells swapped. Its sign-off has not run, so no routed figure below is from it.
+The routed figures come from the closing run `signoff-8`: `make signoff NUM_CORES=8` in a clean clone of commit 6d219d0 (RTL and flow), brought to commit 418f788 after its Vt recovery had stopped on a stale slack figure and resumed from that stage, every earlier stage keeping its inputs. Its sign-off ends in `SIGNOFF PASS rdch: 27 passed` (`runs/signoff_8.rst`). Its reports from the routed design are committed as generated text: `runs/reports/stage_slack_signoff8_routed.txt`, `runs/reports/loop_latency_signoff8.txt`, `runs/reports/detector_latency_signoff8.txt` and `runs/reports/model_compare_signoff8.txt`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 over twelve runs | `signoff run --only bench` on 5a3f79b |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff run --only coverage` on 5a3f79b |
-| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 95.0% (survivors 31 and 107, as in `signoff-5`) | `signoff run --only mutants` on 5a3f79b |
-| timing loop, sample to phase update | at most 15 edges | 13 / 14 / 15 at the newest, middle and oldest offset, on the routed netlist; the same on the RTL of 5a3f79b | `signoff-5`, `scripts/loop_latency.py` |
-| detector latency | 401 cycles | 401, cycle-exact against the model in every bench run | bench |
-| cells (synthesized, without buffers and ties) | about 48,000 (corrected plan about 54,100, ceiling 108,000) | 54,097 at `EQ_TAPS` = 8 (64,517 placed with buffers, hold buffers and the tree) | `signoff-5` |
-| die area | at most 20,234 um2 | 20,233.54 um2 (179.28 x 112.86 um) | `signoff-5` |
-| utilization at the floorplan | 53% | 52.6% in the frozen outline (56.7% routed) | `signoff-5` |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +15.1 ps (TT +191.4, FF +258.8), extracted | `signoff-5` |
-| hold at SS, TT and FF | slack at least 0 | SS +23.2, TT +12.0, FF +5.8 ps | `signoff-5` |
-| clock slew at TT | at most 60 ps | 22.3 ps | `signoff-5` |
-| clock skew, latency at SS | sign-off's limits | 42.1 ps, 337 ps | `signoff-5` |
-| global route overflow | none | none | `signoff-5`, `signoff-7` |
-| detailed route, DRC, LVS | no violation | 0 router markers; 0 DRC violations in the deck's 44 sampled windows (and in two more draws); LVS passes | `signoff-5` |
-| power at TT on the workload | | 66.6 mW (SRAMs 44.0 mW, leakage 1.0 mW) | `signoff-5` |
-| static IR drop | at most 3% per rail | 0.87% on VDD, 1.14% on VSS, at the SOVA SRAMs; the same on the grid of 076aaf7, which needs no repair (run `grid-edge`) | `signoff-5`, `grid-edge` |
-| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 2 of 41 outside in `signoff-7` (routed, after Vt recovery, before fill): error history 249.8 and path metrics 117.1 ps; early decision 45.2 and 19.7 ps (222.1 in `signoff-5`); the others 15.0 to 78.8 ps (`runs/reports/stage_slack_signoff7_routed.txt`) | `signoff-7`, `scripts/stage_slack` |
-| SLVT share | at most 32% | 4.4% of logic cells (LVT 40.0%, RVT 55.6% after Vt recovery) | `signoff-5`, `scripts/cell_report` |
-| scan chains | 16, balanced, one clock each, shift passes | 13 on clk of 415 to 416 flops, 3 on pclk of 314 to 315; shift passes through all 16 on `6_final.v` | `signoff-5`, `scripts/scan_shift` |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `signoff-5` |
+| bench throughput (`bench_bits_per_kcycle`) | at least 1000 | 1000 over twelve runs | `signoff-8` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | `signoff-8` |
+| mutants (30 over all, 20 in control) | 85% and 70% caught | 96.7% and 95.0% (survivors 31 and 107) | `signoff-8` |
+| timing loop, sample to phase update | at most 15 edges | 13 / 14 / 15 at the newest, middle and oldest offset, on the routed netlist | `signoff-8`, `runs/reports/loop_latency_signoff8.txt` |
+| detector latency | 401 cycles | 401 for the first and the last data bit on the routed netlist, and cycle-exact against the model in every bench and gate-level run | `signoff-8`, `runs/reports/detector_latency_signoff8.txt` |
+| cells (synthesized, without buffers and ties) | about 48,000 (corrected plan about 54,100, ceiling 108,000) | 53,859 at `EQ_TAPS` = 8 (63,443 placed with buffers, hold buffers and the tree) | `signoff-8` |
+| die area | at most 20,234 um2 | 20,233.54 um2 (179.28 x 112.86 um) | `signoff-8` |
+| utilization at the floorplan | 53% | 52.6% in the frozen outline (56.4% routed) | `signoff-8` |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +0.8 ps (TT +228.4, FF +280.1), extracted | `signoff-8` |
+| hold at SS, TT and FF | slack at least 0 | SS +25.6, TT +15.7, FF +8.5 ps | `signoff-8` |
+| clock slew at TT | at most 60 ps | 21.7 ps | `signoff-8` |
+| clock skew, latency at SS | sign-off's limits | 48.7 ps, 318 ps | `signoff-8` |
+| global route overflow | none | none | `signoff-8` |
+| detailed route, DRC, LVS | no violation | 0 router markers; 0 DRC violations in the deck's 44 sampled windows of 216; LVS passes | `signoff-8` |
+| power at TT on the workload | | 66.6 mW (SRAMs 44.0 mW, leakage 1.0 mW) | `signoff-8` |
+| static IR drop | at most 3% per rail | 1.13% (7.9 mV) on the worst rail | `signoff-8` |
+| stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 2 of 41 outside: error history 121.4 ps and early decision of reader 1 82.5 ps; path metrics 25.4 ps (117.1 in `signoff-7`); the others 0.8 to 80 ps | `signoff-8`, `runs/reports/stage_slack_signoff8_routed.txt` |
+| SLVT share | at most 32% | 5.5% of logic cells (LVT 40.8%, RVT 53.7% after Vt recovery) | `signoff-8`, `scripts/cell_report` |
+| scan chains | 16, balanced, one clock each, shift passes | 13 on clk of 417 to 418 flops, 3 on pclk of 314 to 315; shift passes through all 16 on `6_final.v` | `signoff-8`, `scripts/scan_shift` |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL and the synthesized netlist | `signoff-8` |
 
 The cell count of the requirements is an estimate. `EQ_TAPS` = 8 is the smallest accepted size, and the syntheses of runs `eq_taps` and `signoff-5` put the branch metrics and the front ends over their shares with the function unchanged, so the specification corrects the planned size to about 54,100 logic cells. `signoff/rdch.limits.toml` holds a ceiling of 108,000 cells.
 
@@ -60,38 +58,40 @@ The cell count of the requirements is an estimate. `EQ_TAPS` = 8 is the smallest
 Closed:
 - Specification, interface, integration notes and review table in `doc/`, with the Python model in `model/` bit-exact with the RTL at every port in every cycle.
 - Full RTL of every unit in `rtl/`, each with a unit test against its model in `tests/unit/`.
-- The top-level testbench `tb/rdch_tb.sv`: twelve runs generated by `model/generate.py` into `tests/cases/`, among them `align`, with reader 1 0.3 T ahead of and 0.3 T behind reader 0 (the two ends of the interface's alignment; both pass).
-- Constraints for modes `func` and `shift`, with the scan ports timed by the clock of their chain, `scan_en` held in `func` and timed in `shift` (against `clk`, and bounded by the shift period into `pclk`), and crossing entries for both handshakes, both resets and the held words.
+- The top-level testbench `tb/rdch_tb.sv`: twelve runs generated by `model/generate.py` into `tests/cases/`, among them `align`, with reader 1 0.3 T ahead of and 0.3 T behind reader 0 (the two ends of the interface's alignment; both pass, also in the gate-level runs of `signoff-8`).
+- Constraints for modes `func` and `shift`, with the scan ports timed by the clock of their chain, `scan_en` held in `func` and timed in `shift` (against `clk`, and bounded by the shift period into `pclk`), and crossing entries for both handshakes, both resets in both modes and the held words.
 - The flow from synthesis to GDS: the frozen outline, macros, pins, M7 reservation, a power grid to M9 whose M7-M8 arrays are checked at the grid stage (no repair after routing), taps, scan flop swap, sixteen scan chains stitched by location and gated by `scan_en` at their ends, clock trees on M5 wire RC with a leaf of its own for each SRAM, setup and hold repair at both corners, global route, detailed route, Vt recovery, fill, extraction, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC by mode.
-- The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and Vt shares, loop count on the netlist, the frozen outline, the grid's array check, the views' SDC check and the unit picture.
-- `make ci` runs its independent steps side by side (run `ci-time`).
-- Stage balance of the early decision: the TED's newest term now comes from the unregistered decision inside the best-state stage, and the stage reads 45.2 and 19.7 ps routed in `signoff-7` (222.1 in `signoff-5`).
+- The closing run `signoff-8` from a clean clone: `SIGNOFF PASS` with 27 checks, the latency report (13, 14 and 15 edges) and the detector latency (401 cycles) on the routed netlist, scan shift through all sixteen chains, and the reset simulation.
+- The project's own checks: floorplan and chain check in CI, scan shift through every chain, four-state reset simulation, stage slack, clock latency and skew, utilization and Vt shares, loop count and detector latency on the netlist, the model comparison, the frozen outline, the grid's array check, the views' SDC check and the unit picture.
+- Stage balance of the path metrics and of the early decision of reader 0: the TED's newest term comes from the unregistered decision inside the best-state stage (7d1a56d), and the low bits of the pairwise comparisons are formed in the ACS stage (6d219d0), so the path metrics read 25.4 ps and the early decision of reader 0 52.2 ps in `signoff-8` (117.1 and 45.2 in `signoff-7`, 78.9 and 222.1 in `signoff-5`).
 
-Open (each also in `signoff/pending` where it is a target):
-- The closing run `signoff-7` was routed and Vt-recovered but had not reached its sign-off step at this landing, so the RTL of 5a3f79b, the grid of 076aaf7 and the shift SDC of 54b93be have no sign-off verdict yet, and the routed figures above other than stage slack are those of `signoff-5`. `make signoff` in the same clone resumes from its last finished stage.
-- Stage balance, error history: three ways of moving the older prediction products into its bank were tried, and each was slower than the clock (`runs/closing_a.rst`): a merged prediction bank (run `closing-a`, -166 ps after the tree's repair), a history bank with a copy (run `signoff-6`, -150 ps at placement and -97 ps in the tree's repair), and a history bank with error adders of its own (-98 ps at synthesis). The 44 error bits cannot drive the older products beside the newer ones within a cycle, so the bank stays one adder deep, at 249.8 ps in `signoff-7`.
-- Stage balance, path metrics: 117.1 ps on the routed design of `signoff-7` (78.9 in `signoff-5`). The ACS recursion did not change, and its stage came out 38 ps lighter after Vt recovery in this run; nothing has been tried on it yet.
-- DRC as run by sign-off covers 44 of the die's 216 windows a draw; three draws passed on `signoff-5`, and the other windows were not run.
-- Detailed routing takes 100 to 135 minutes at 12 threads, most of it in the first three passes on M2 end-of-line markers.
-- Two survivors in the mutant draw of 5a3f79b (31 and 107, as in `signoff-5`), both argued unreachable in `doc/verification.rst`.
+Open (each also in `signoff/pending` where it is a target or a check):
+- Stage balance, error history: 121.4 ps in `signoff-8`, where its worst path is the bank's synchronous reset. Three ways of moving the older prediction products into its bank were tried, and each was slower than the clock (`runs/closing_a.rst`): a merged prediction bank (run `closing-a`, -166 ps after the tree's repair), a history bank with a copy (run `signoff-6`, -150 ps at placement and -97 ps in the tree's repair), and a history bank with error adders of its own (-98 ps at synthesis). The 44 error bits cannot drive the older products beside the newer ones within a cycle, so the bank stays one adder deep.
+- Stage balance, early decision of reader 1: 82.5 ps in `signoff-8`, 2.5 ps over the window, because the comparison split that brought the path metrics in also took two carry steps out of this stage. Nothing has been tried on it yet (a split of one bit, or a Vt or sizing change on its own cells by ECO).
+- Setup at SS has 0.8 ps of slack in `signoff-8`, against 15.0 ps in `signoff-7`: detailed routing ended at +0.75 ps on the flow's extraction after global route had left seven endpoints of the newer prediction term (`u_npbm.first`) under 0.
+- The timing models: `write_timing_model` writes no OCV derate and one clock-to-output arc per output, so against the block's own port timing the inputs are optimistic and the outputs pessimistic in setup and optimistic in hold (`make model-compare`, which fails; figures by interface in `doc/integration.rst`). The SoC should time the block's ports flat from the netlist and SPEF.
+- DRC as run by sign-off covers 44 of the die's 216 windows a draw, and `signoff-8` ran one draw in its sign-off, so the other windows of its layout were not checked there.
+- Detailed routing takes 100 to 140 minutes at 12 threads, most of it in the first three passes on M2 end-of-line markers.
+- Two survivors in the mutant draw (31 and 107), both argued unreachable in `doc/verification.rst`.
 - The sync run's own check in the generator finds one false mark on plain data, because a 32-position correlator sits only about three standard deviations above random data. Firmware must close the search window soon after the expected mark (`doc/integration.rst`).
 - The front end's model shows two limits of the timing loop: a 0.4-sample phase step in the weak direction slips one bit, and acquisition can settle 0.65 sample off the window centre, so the specification states a residual frequency error of 20 ppm over the 40,000-cycle gate.
 - In `align` the lead sector has 60 errors in 9,522 bits against none in the lag sector; trials in the model tie the count to where both readers sample between converter samples rather than to the lead (`doc/verification.rst`).
 - The hold of `scan_en` at the `pclk` registers falls under the crossing's hold exception in shift mode, and the flow does not repair it.
-- The Liberty views' port arcs have not been compared with the block's own port timing.
+- CI took 1,545 s in its own run of commit 8ae8b64 against an aim of 20 minutes (`runs/ci_time.rst`).
 
 ## Release
 
-Release 1.0 is not named yet. It waits for the closing run `signoff-7`, and `signoff/pending` still holds two rows, so `signoff run --release` was not run:
-- `stage_slack`: the error history's bank, with the three attempts above, and the path metrics of `signoff-7`;
+Release 1.0 is not named. The closing run `signoff-8` signs off, but `signoff/pending` still holds three rows, so `signoff run --release` was not run:
+- `stage_slack`: the error history with its three attempts, and the early decision of reader 1, 2.5 ps over;
+- `model_compare`: the timing models against the block's own port timing;
 - `sync_false_mark`: the sync run's own check on plain data.
 
 ## Test
 
     make ci
 
-runs the lock, design, bench, mutant and coverage checks of `signoff` (the project's sign-off command, which must be installed) and the loop latency report beside synthesis, then the flow through global placement with the scan chains, and then `signoff run --early` on the placed database beside the floorplan and scan check. It took 21 minutes from a clean clone with an empty HOME on commit 54b93be, with a flow running beside it (23 minutes in run `ci-time`, 25 before the parallel steps). `.ci/run` installs what these use and calls it.
+runs the lock, design, bench, mutant and coverage checks of `signoff` (the project's sign-off command, which must be installed) and the loop latency report beside synthesis, then the flow through global placement with the scan chains, and then `signoff run --early` on the placed database beside the floorplan and scan check. It took 21 minutes in a rehearsal from a clean clone with an empty HOME on commit 54b93be, with a flow running beside it, and 26 minutes (1,545 s) in CI's own run of commit 8ae8b64 (`runs/ci_time.rst`). `.ci/run` installs what these use and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (to the routed, filled and extracted database), `make gds`, `make views` (LEF abstract, Liberty at SS and FF, netlist, SPEF at both corners and SDC for `func` and `shift` under `build/views/`, see `doc/integration.rst`), `make reports`, `make scan-shift`, `make reset-sim`, `make signoff` (all of them and `signoff run`), `make latency`, `make unit-picture`, `make vectors` (regenerates `tests/cases/`, about four minutes).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (to the routed, filled and extracted database), `make gds`, `make views` (LEF abstract, Liberty at SS and FF, netlist, SPEF at both corners and SDC for `func` and `shift` under `build/views/`, see `doc/integration.rst`), `make reports` (stage slack, clock, cells, loop latency and detector latency), `make model-compare`, `make scan-shift`, `make reset-sim`, `make signoff` (all of them and `signoff run`), `make latency`, `make unit-picture`, `make vectors` (regenerates `tests/cases/`, about four minutes).
 
 Tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout's Python module, Python 3 with NumPy, and `signoff`.

@@ -5,9 +5,7 @@ rdch is delivered as one flat hard block on ASAP7, signed off at 1.0 GHz at the 
 It takes two readers' samples from the analog front end, hands decisions to the LDPC decoder, and is configured over APB on a clock of its own.
 Function, ports and registers are defined in the specification and the interface specification, and these notes give what the SoC must provide around the block.
 
-Every figure below comes from run ``signoff-7`` (``make signoff`` from a clean clone at commit 5a3f79b, whose sign-off had not finished when these notes were updated), unless a table or sentence names another run.
-The tables marked "(run ``signoff-5``)" keep the figures of run ``signoff-5`` (commit 6a867b7 for the flow and aeab73e for the RTL), because run ``signoff-7`` had not written them when these notes were updated.
-The power, drop, clock slew, parasitics and hold figures quoted in the text are those of run ``signoff-5`` as well.
+Every figure below comes from run ``signoff-8`` (``make signoff`` from a clean clone at commit 6d219d0, resumed at commit 418f788 from Vt recovery on, verdict PASS in its sign-off report), unless a table or sentence names another run.
 
 Placement
 ---------
@@ -15,7 +13,7 @@ Placement
 The block is a rectangle with its origin at the lower-left corner of the die.
 The abstract states no symmetry, so the block is placed in orientation R0 only, and the pin sides below hold as given.
 
-.. list-table:: Outline (run ``signoff-7``, placed cells of run ``signoff-5``)
+.. list-table:: Outline (run ``signoff-8``)
    :header-rows: 1
 
    * - figure
@@ -29,7 +27,7 @@ The abstract states no symmetry, so the block is placed in orientation R0 only, 
    * - supply metal (M1 to M9)
      - at least 0.78 um inside the die edge
    * - placed cells, utilization as sign-off reports it
-     - 64,517, 56.7%
+     - 63,443, 56.4%
 
 Placing the origin on a multiple of 1.728 um in x and 2.16 um in y, counted from the SoC's own track origin, keeps the block's M4, M5 and M7 tracks and its site grid on the SoC's grids, assuming the SoC takes the kit's track offsets as the block does.
 The numbers are the least common multiples of the M4 and M5 pitch (0.048 um), the M7 pitch (0.064 um), the site (0.054 um) and the row (0.27 um).
@@ -44,7 +42,7 @@ Pins
 Every signal pin is a rectangle at the die edge, on M4 at the west and east edges and on M5 at the north and south edges, on the track grid of its layer.
 Pins stand at least 0.4 um apart, except that the clock and reset pins lie among the APB pins, and come as close as 0.024 um to one of them (``rst_n`` and ``apb_pwdata[28]``).
 
-.. list-table:: Signal pins (run ``signoff-7``)
+.. list-table:: Signal pins (run ``signoff-8``)
    :header-rows: 1
 
    * - edge
@@ -83,8 +81,8 @@ Pins stand at least 0.4 um apart, except that the clock and reset pins lie among
      - M5, 0.024 x 0.084 um
      - x = 88.42 to 95.35 um
 
-The ``scan_in`` and ``scan_out`` pins were placed before the chains existed, so a chain's port wires can run far inside the block, up to 200 um (x plus y) from the pin to the chain's first or last flop in run ``signoff-7``.
-The timing models give every input 0.6 to 2.0 fF of pin capacitance, except ``clk`` (10.1 fF at SS), ``pclk`` (6.2 fF) and ``scan_en`` (3.6 fF).
+The ``scan_in`` and ``scan_out`` pins were placed before the chains existed, so a chain's port wires can run far inside the block, up to 219 um (x plus y) from the pin to the chain's first or last flop in run ``signoff-8``.
+The timing models give every input 0.6 to 1.3 fF of pin capacitance, except ``clk`` (7.8 fF at SS), ``pclk`` (5.6 fF) and ``scan_en`` (2.3 fF).
 
 Routing over the block
 ----------------------
@@ -107,7 +105,7 @@ Supply pins
 
 VDD and VSS are pins on M9 only, written from the block's own grid.
 
-.. list-table:: Supply pins (run ``signoff-7``)
+.. list-table:: Supply pins (run ``signoff-8``)
    :header-rows: 1
 
    * - net
@@ -142,7 +140,7 @@ Power and drop
 
 Power is taken at TT on the testbench run ``workload`` (42,600 clk cycles, both clocks at their nominal periods), and drop is static, at the TT supply of 0.70 V, with every M9 pin held at the ideal supply.
 
-.. list-table:: Power and static drop at TT (run ``signoff-5``)
+.. list-table:: Power and static drop at TT (run ``signoff-8``)
    :header-rows: 1
 
    * - figure
@@ -152,19 +150,19 @@ Power is taken at TT on the testbench run ``workload`` (42,600 clk cycles, both 
    * - SRAMs
      - 44.0 mW
    * - combinational logic, registers, clock tree
-     - 13.3, 5.1 and 4.2 mW
+     - 13.2, 5.2 and 4.3 mW
    * - leakage (included above)
      - 1.0 mW
    * - static drop on VDD
-     - 0.87% (6.1 mV), at ``u_sova.bank2``
+     - 0.86% (6.0 mV), at ``u_sova.bank2``
    * - static drop on VSS
-     - 1.14% (7.9 mV), at ``u_sova.bank1``
+     - 1.13% (7.9 mV), at ``u_sova.bank1``
    * - budget per rail, block and SoC together
      - 3% (21 mV)
    * - left to the SoC, VDD
-     - 2.13% (14.9 mV)
+     - 2.14% (14.9 mV)
    * - left to the SoC, VSS
-     - 1.86% (13.1 mV)
+     - 1.87% (13.1 mV)
 
 The block's figures count from its M9 pins, so the SoC's own drop up to those pins adds to them.
 The SoC must keep its drop at every pin of the block, with the block drawing its 95 mA, within the rows "left to the SoC".
@@ -183,7 +181,7 @@ In mode ``shift`` both clocks run at 100 MHz.
 Each clock enters at its pin on the north edge and has its own tree, with the port registers held within a few ps of the mean arrival.
 Latency is the mean of the early and late arrival at each sink, with the SDC's derates and with the clock's source latency taken as 0.
 
-.. list-table:: Clock latency from the pin (run ``signoff-7``, port registers of run ``signoff-5``)
+.. list-table:: Clock latency from the pin (run ``signoff-8``)
    :header-rows: 1
 
    * - clock
@@ -194,35 +192,36 @@ Latency is the mean of the early and late arrival at each sink, with the SDC's d
      - port registers from the mean, at most
    * - ``clk``
      - SS
-     - 349.9 / 363.2 / 380.3 ps
-     - 30.4 ps
-     - 377.0 / 398.0 ps
-     - 7.4 ps
+     - 289.7 / 317.7 / 338.4 ps
+     - 48.7 ps
+     - 327.8 / 340.8 ps
+     - 8.4 ps
    * - ``clk``
      - FF
-     - 205.4 / 212.7 / 221.8 ps
-     - 16.4 ps
-     - 219.2 / 243.7 ps
-     - 5.5 ps
+     - 169.0 / 186.5 / 198.2 ps
+     - 29.2 ps
+     - 193.5 / 209.3 ps
+     - 5.1 ps
    * - ``pclk``
      - SS
-     - 187.0 / 193.8 / 208.7 ps
-     - 21.7 ps
+     - 187.0 / 193.8 / 206.1 ps
+     - 19.2 ps
      -
-     - 4.8 ps
+     - 8.5 ps
    * - ``pclk``
      - FF
-     - 107.4 / 113.2 / 121.2 ps
-     - 13.8 ps
+     - 108.2 / 113.2 / 121.3 ps
+     - 13.1 ps
      -
-     - 3.9 ps
+     - 8.0 ps
 
-The clock report of run ``signoff-7`` had not been written when these figures were taken, so the latencies were measured on its routed database with the view SPEF and the Liberty of each corner, one openroad session per corner, as the clock report measures them. The port registers' figures are those of the sign-off's port skew check of run ``signoff-5``.
-The clock slew at TT is 22.3 ps at most.
-The timing models give the ``clk`` tree as 305.4 ps (min) and 361.3 ps (max) at SS and 186.6 and 229.0 ps at FF, and the ``pclk`` tree as 156.0 and 185.4 ps at SS and 93.6 and 111.1 ps at FF (rising edge).
+The figures are those of ``build/reports/clock_report.txt`` and of the sign-off's port skew check.
+The clock report extracts its own parasitics, so the SS and FF latencies were measured again on the routed database with the view SPEF and the Liberty of each corner, one openroad session per corner. They agree with the table to the 0.1 ps shown.
+The clock slew at TT is 21.7 ps at most.
+The timing models give the ``clk`` tree as 252.2 ps (min) and 311.7 ps (max) at SS and 152.5 and 197.2 ps at FF, and the ``pclk`` tree as 157.3 and 183.7 ps at SS and 94.7 and 111.4 ps at FF (rising edge).
 
-Every port budget counts from the mean arrival at the registers, so the SoC tree must treat each clock pin of the block as a sink whose registers lie one mean latency behind it, by 363.2 ps at SS and 212.7 ps at FF for ``clk`` and by 193.8 and 113.2 ps for ``pclk``.
-The block's tree is 1.71 times slower at SS than at FF. An offset that the SoC builds to match it should be made of the kit's cells as well, so that it tracks across the corners.
+Every port budget counts from the mean arrival at the registers, so the SoC tree must treat each clock pin of the block as a sink whose registers lie one mean latency behind it, by 317.7 ps at SS and 186.5 ps at FF for ``clk`` and by 193.8 and 113.2 ps for ``pclk``.
+The block's tree is 1.70 times slower at SS than at FF. An offset that the SoC builds to match it should be made of the kit's cells as well, so that it tracks across the corners.
 Whatever offset is left between the block's mean arrival and the SoC registers that exchange data with it comes out of the SoC's side of the port budgets.
 
 Port budgets
@@ -305,9 +304,9 @@ In shift the clocks run at 10 ns, so 4,000 ps is 40% of the period.
 
 The timing models turn these budgets into arcs at the clock pins.
 The table gives their worst values as read from the views, for a 5 fF load where the arc depends on the load.
-Run ``signoff-7`` did not compare these arcs with the block's own port timing.
+``make model-compare`` compared these arcs with the block's own port timing in run ``signoff-8`` and found them optimistic by up to 53 ps at SS (see `Views`_).
 
-.. list-table:: Port arcs of the timing models (run ``signoff-7``)
+.. list-table:: Port arcs of the timing models (run ``signoff-8``)
    :header-rows: 1
 
    * - ports
@@ -316,42 +315,42 @@ Run ``signoff-7`` did not compare these arcs with the block's own port timing.
      - FF, setup / hold
      - FF, clock to output
    * - ``afe_sample*``
-     - -65.2 / 149.9 ps
+     - -38.4 / 124.6 ps
      -
-     - -78.7 / 112.4 ps
+     - -59.6 / 94.6 ps
      -
    * - ``fmt_*``
-     - -82.7 / 135.2 ps
+     - -73.1 / 124.6 ps
      -
-     - -77.5 / 106.2 ps
+     - -69.0 / 95.4 ps
      -
    * - ``afe_gain*``, ``afe_offset*``
      -
-     - 672.0 ps
+     - 582.5 ps
      -
-     - 354.3 ps
+     - 316.3 ps
    * - ``dec_*``
      -
-     - 607.1 ps
+     - 498.0 ps
      -
-     - 331.7 ps
+     - 276.7 ps
    * - ``apb_*`` inputs
-     - 47.1 / 23.9 ps
+     - 53.1 / 15.1 ps
      -
-     - 0.6 / 38.7 ps
+     - 3.6 / 33.6 ps
      -
    * - ``apb_*`` outputs
      -
-     - 362.3 ps
+     - 365.1 ps
      -
-     - 192.5 ps
+     - 195.4 ps
    * - ``scan_en``
-     - 1,587.7 / 241.6 ps
+     - 1,420.9 / 198.3 ps
      -
-     - 942.0 / 152.1 ps
+     - 827.3 / 126.2 ps
      -
 
-The setup arc of ``scan_en`` against ``clk`` (1,465.3 ps at SS) is longer than the functional period, so the SoC's functional mode must hold ``scan_en`` at 0, as the block's does.
+The setup arc of ``scan_en`` against ``clk`` (1,420.9 ps at SS) is longer than the functional period, so the SoC's functional mode must hold ``scan_en`` at 0, as the block's does.
 
 Resets and configuration
 ------------------------
@@ -405,21 +404,21 @@ Every flop is a scan flop, and the flops form sixteen chains, none of which cros
 Each chain runs from ``scan_in[i]`` through SI and QN of its flops to ``scan_out[i]``.
 The scan flops have only QN, so every chain inverts at each flop, and a chain of odd length returns its data inverted.
 
-.. list-table:: Scan chains (run ``signoff-7``)
+.. list-table:: Scan chains (run ``signoff-8``)
    :header-rows: 1
 
    * - chains
      - clock
      - flops
      - lengths
-   * - 0, 2, 5, 7, 10
+   * - 0, 4, 8
      - ``clk``
-     - 2,075
-     - 415
-   * - 1, 3, 4, 6, 8, 9, 11, 12
+     - 1,251
+     - 417
+   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 12
      - ``clk``
-     - 3,328
-     - 416
+     - 4,180
+     - 418
    * - 13
      - ``pclk``
      - 314
@@ -429,9 +428,9 @@ The scan flops have only QN, so every chain inverts at each flop, and a chain of
      - 630
      - 315
 
-Shift runs at 100 MHz on both clocks with ``scan_en`` high. A full load takes 416 shifts (4.16 us).
+Shift runs at 100 MHz on both clocks with ``scan_en`` high. A full load takes 418 shifts (4.18 us).
 The tester drives and samples every port 4 ns after the mean clock arrival of the port's clock.
-``make scan-shift`` shifted a pattern through all sixteen chains of the final netlist of run ``signoff-5``, and each ``scan_out`` returned it after the chain's length. The same test on the netlist of run ``signoff-7`` had not run when these notes were updated.
+``make scan-shift`` shifted a pattern through all sixteen chains of the final netlist of run ``signoff-8``, and each ``scan_out`` returned it after the chain's length.
 
 ``scan_en`` drives SE of every scan flop and the test enable of all 172 clock gates through buffers only, so when it is high every flop takes SI and every gated clock runs.
 At the end of each chain, ``scan_out[i]`` is driven through an AND2 of the last flop's QN and ``scan_en``. In functional mode the port therefore stays low.
@@ -442,36 +441,36 @@ Its paths into the ``pclk`` flops, clock gates and chain ends cross between the 
 They are bounded by one shift period instead, ``set_max_delay -ignore_clock_latency 10000`` from ``scan_en`` to ``pclk``, and their hold falls under the crossing's hold exception, so it is not timed.
 The SoC must let ``scan_en`` settle at the ``pclk`` flops within one shift period.
 
-The sign-off report of run ``signoff-7`` had not been written when these notes were updated, so its own figures for mode ``shift`` are not given here.
-The paths from ``scan_en`` were timed on the database of run ``signoff-7`` with the committed shift SDC, one openroad session per corner with that corner's Liberty and the view SPEF.
+Run ``signoff-8`` signs off mode ``shift`` with the committed shift SDC. Its worst setup slack in that mode is 17.8 ps at SS, 1,299.0 ps to an output, and its worst hold slack 8.5 ps at FF, over every path of the mode.
+The paths from ``scan_en`` were timed on the database of run ``signoff-8`` with the committed shift SDC, one openroad session per corner with that corner's Liberty and the view SPEF.
 The setup slack of the ``pclk`` rows is taken against the 10,000 ps bound, less the tester's 4,000 ps at ``scan_out[13:15]``.
 
-.. list-table:: scan_en in shift (database of run ``signoff-7``)
+.. list-table:: scan_en in shift (database of run ``signoff-8``)
    :header-rows: 1
 
    * - endpoints
      - setup, SS / FF
      - hold, SS / FF
-   * - SE of the ``clk`` scan flops (5,403)
-     - 4,082.4 / 4,840.8 ps
-     - 39.3 / 15.6 ps
+   * - SE of the ``clk`` scan flops (5,431)
+     - 4,177.0 / 4,914.2 ps
+     - 43.8 / 18.6 ps
    * - test enable of the ``clk`` clock gates (169)
-     - 4,041.5 / 4,822.8 ps
-     - 127.3 / 64.3 ps
+     - 4,136.0 / 4,896.4 ps
+     - 522.5 / 319.0 ps
    * - ``scan_out[0:12]``, through the chain-end gates
-     - 1,545.3 / 1,711.0 ps
-     - 133.9 / 68.6 ps
+     - 1,614.6 / 1,762.4 ps
+     - 117.3 / 59.6 ps
    * - SE of the ``pclk`` scan flops (944)
-     - 3,782.3 / 4,675.5 ps
+     - 4,367.0 / 5,028.8 ps
      - not timed
    * - test enable of the ``pclk`` clock gates (3)
-     - 3,812.6 / 4,703.7 ps
+     - 4,648.8 / 5,186.5 ps
      - not timed
    * - ``scan_out[13:15]``, through the chain-end gates
-     - 1,181.9 / 1,513.8 ps
+     - 1,299.0 / 1,589.2 ps
      - not timed
 
-The worst setup path from ``scan_en`` ends at ``scan_out[13]`` and the worst hold path at ``u_sova.u_buffer.g_buffer[0].g_row[58].row_q[0]/SE``.
+The worst setup path from ``scan_en`` ends at ``scan_out[13]`` and the worst hold path at ``u_npbm.bm[34]/SE``.
 
 SRAM views
 ----------
@@ -521,17 +520,17 @@ Each session checks what it wrote, renames a faulty view to ``*.bad`` (a faulty 
      - ``make views``
      - ``build/views/rdch_ss.lib``
      - SS, 0.63 V, 100 C, mode ``func`` with ``scan_en`` free
-     - every port as a pin with its direction, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, and a clean read by OpenSTA
+     - every port as a pin with its direction, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, and a clean read by OpenSTA. ``make model-compare`` compared every port's slack with the block's own and failed (see the notes below).
    * - Liberty, fast
      - ``make views``
      - ``build/views/rdch_ff.lib``
      - FF, 0.77 V, 0 C, mode ``func`` with ``scan_en`` free
-     - as for the slow model, and the first rise delay of every output shorter than in the slow model
+     - as for the slow model, and the first rise delay of every output shorter than in the slow model. ``make model-compare`` compared it with the block as for the slow model and failed.
    * - SPEF
      - ``make views``
      - ``build/views/rdch_slow.spef``, ``build/views/rdch_fast.spef``
      - the kit's one RC corner in both files
-     - one net for every routed signal net (64,322), none without capacitance
+     - one net for every routed signal net (63,230), none without capacitance
    * - SDC, functional
      - ``make views``
      - ``build/views/rdch_func.sdc``
@@ -548,18 +547,47 @@ Notes on the views:
 - The timing models are written with ideal drive and a clock source latency of 0, so the SoC's own drivers and tree are timed by its tools against the pin capacitances and the tree latencies of the models.
 - The mode SDC files name a reference register for each clock in place of the mean arrival, so they need neither the sign-off installation nor ``constraints/rdch_common.sdc``.
 - The two SPEF files carry the same parasitics, because the kit's extraction rules hold one corner. The corners differ only in their Liberty.
-- No view was read into an SoC design, and the Liberty arcs were not compared with the block's own timing.
+- No view was read into an SoC design.
+- ``make model-compare`` times every data port of the routed block and of each timing model under the same constraints (the models' own conditions: mode ``func`` with ``scan_en`` free, ideal drive, clock source latency 0) and fails in run ``signoff-8`` (``runs/reports/model_compare_signoff8.txt``). ``write_timing_model`` writes no OCV derate and one clock-to-output arc per output for both checks, so the models' inputs are optimistic in setup and hold, and their outputs are pessimistic in setup and optimistic in hold.
+
+.. list-table:: Largest optimism of the timing models against the block, in ps (run ``signoff-8``)
+   :header-rows: 1
+
+   * - interface
+     - SS
+     - FF
+   * - ``afe_``
+     - 53.0 (output hold)
+     - 25.9
+   * - ``fmt_``
+     - 22.8
+     - 12.7
+   * - ``dec_``
+     - 29.4 (output hold)
+     - 14.3
+   * - ``apb_``
+     - 27.3
+     - 12.8
+   * - ``scan_``
+     - 162.6
+     - 101.3
+   * - ``rst_n``, ``presetn``
+     - 276.6 (the bounded delay)
+     - 168.9
+
+The SoC should time the block's ports flat, from the netlist ``rdch.v`` and the SPEF, as sign-off does, and use the Liberty models only where those margins are added.
+The ``scan_`` and reset rows come from the bounded delays with ``-ignore_clock_latency``, whose arcs in the models still hold the capture clock's latency.
 
 Open items and known limits
 ---------------------------
 
-- ``scan_en`` is timed in mode ``shift`` by the committed SDC, except its hold at the ``pclk`` flops. Run ``signoff-7`` is the first to sign it off, and its sign-off had not finished when these notes were updated, so the only figures are the measurements above.
-- DRC as sign-off runs it covers 44 of the die's 216 windows a draw. Three draws on the layout of run ``signoff-5`` passed, and at least 84 of its windows were not run. The DRC of run ``signoff-7`` had not run when these notes were updated.
-- Hold at FF has 5.8 ps of slack, at the SI pin of ``u_eq.g_adapted[9].store[5]``, against the 10 ps margin that the flow keeps for flat SoC timing.
+- ``scan_en`` is timed in mode ``shift`` from run ``signoff-8`` on, except its hold at the ``pclk`` flops, which falls under the crossing's hold exception. The flow does not repair that hold either, because the flow SDC times ``scan_en`` against ``clk`` only.
+- DRC as sign-off runs it covers 44 of the die's 216 windows a draw. Run ``signoff-8`` ran one draw, which passed, so 172 windows of its layout were not checked. Three draws on the layout of run ``signoff-5`` passed.
+- Hold at FF has 8.5 ps of slack, at the SI pin of ``u_npbm.second[15][1]``, against the 10 ps margin that the flow keeps for flat SoC timing.
 - The SRAM figures are estimates (see `SRAM views`_), and the GDS holds no SRAM layout.
 - Both SPEF files carry one RC corner.
 - The keep-out channel, the landing of the SoC grid on the M9 pins, the alignment rule and the SoC's use of the reserved M7 tracks have not been tried in an SoC design.
 - Decap cells are not placed in the block.
-- Only a ``pclk`` of four ``clk`` periods, and only reader 1 lagging by 0.3 T, have been simulated.
+- Only a ``pclk`` of four ``clk`` periods has been simulated, and reader 1 at 0.3 T ahead of and behind reader 0 (run ``align``).
 - A phase step of 0.4 sample in the weak direction slips one bit, and acquisition can settle 0.65 sample off the window centre, which is why the residual frequency error is held to 20 ppm.
 - The sync mark's false-mark rate is as given in the firmware rules, because a 32-position correlator sits only about three standard deviations above random data.

@@ -148,3 +148,24 @@ The sign-off command ended in ``SIGNOFF PASS rdch: 27 passed; not applicable: lo
      - 96.7% / 95.0%, 99.9% / 99.5%
 
 The 28 new registers are the borrows. The setup slack at SS is that of the newer prediction term (``u_npbm.first``), which global route had left 17.9 ps short and detailed routing brought to +0.75 ps; Vt recovery then kept it there.
+
+Project reports
+---------------
+
+``make signoff`` ended in ``make signoff: failed: reports model-compare``. Every step ran:
+
+- ``STAGE SLACK FAIL: 2 of 41 stages outside 0 to 80 ps at SS (0.8 to 121.4 ps)`` (``runs/reports/stage_slack_signoff8_routed.txt``)
+- ``LATENCY PASS: 13, 14 and 15 edges at the newest, middle and oldest offsets`` (``runs/reports/loop_latency_signoff8.txt``)
+- ``DETECTOR LATENCY PASS``: the first and the last data bit 401 cycles after their samples, ``dec_valid`` high for 158 cycles in one run (``runs/reports/detector_latency_signoff8.txt``)
+- ``CLOCK REPORT PASS`` and ``CELL REPORT PASS: SLVT is 5.5% of the logic cells, at most 32%``
+- ``MODEL COMPARE FAIL: 660 faults at SS and FF (optimistic 498, pessimistic 162)`` (``runs/reports/model_compare_signoff8.txt``): the timing models carry no OCV derate and one clock-to-output arc per output, so they are up to 53 ps optimistic at SS against the block (output hold of ``afe_``), and more on the ports timed by bounded delays
+- ``SCAN SHIFT PASS`` (6,375 flops in 16 chains) and ``RESET SIM PASS`` at RTL and netlist level
+
+What it decided
+---------------
+
+- The comparison split stays: the path metrics are in the window, and setup passed at every corner with the ACS word and the relative metrics on the same logic.
+- The early decision of reader 1 is the next stage to fix, by 2.5 ps. A split of one bit would take less logic out of it, or a Vt or sizing ECO on its own cells could slow it. Neither was tried.
+- Setup at SS is down to 0.8 ps, on the newer prediction term after global route. The next run should look at that path before detailed routing.
+- The Vt recovery stage now measures with a path search, since ``worst_slack`` could not be trusted after the swaps.
+- The timing models stay as ``write_timing_model`` writes them, and the integration notes tell the SoC to time the block's ports flat.

@@ -84,6 +84,12 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``flow/mode_sdc.tcl``, shift mode
      - the shift SDC of commit 76a68cf (``scan_en`` against both clocks with two false paths and no bound into ``pclk``), on the final database of ``signoff-5``
      - ``scan_en has no shift-period bound into pclk``, FLW-0232
+   * - ``scripts/detector_latency``
+     - a copy of the routed netlist of ``signoff-7`` with the ``dec_valid`` port register (``u_sova.u_flags.valid``) bypassed, a copy that does not compile, and a missing netlist
+     - ``DETECTOR LATENCY FAIL`` with 400 cycles for the first and the last data bit against 401, on the compiler error, and on ``netlist ... does not exist``
+   * - ``scripts/model_compare``
+     - copies of the timing model ``rdch_ss.lib`` of ``signoff-7`` with the setup arc of ``fmt_read_gate`` moved by 50 ps and with the pin ``dec_valid`` removed, and a copy of the script with a 5 s session limit
+     - the moved arc reported as pessimistic by 24.5 ps where the good model is optimistic by 25.5 ps, ``MODEL COMPARE FAIL: the SS model session stopped: ... ports of the block without a pin in the model: dec_valid``, and ``MODEL COMPARE FAIL: the SS flat session timed out``. The good views fail as well, so the moved arc shows only that the fault is read
 
 The clean clone of commit 762cb16 then ran ``.ci/run`` with an empty home folder in 23 minutes: lock, design, bench and mutants passed, the latency report passed, the floorplan check gave 58 passed and 0 failed after global placement, and the early sign-off run ended in SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
 

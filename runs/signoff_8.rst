@@ -108,42 +108,55 @@ The sign-off command ended in ``SIGNOFF PASS rdch: 27 passed; not applicable: lo
    :header-rows: 1
 
    * - figure (report.json)
+     - ``signoff-5``
      - ``signoff-7``
      - ``signoff-8``
    * - verdict
+     - PASS
      - FAIL (crossings in shift)
      - PASS
    * - setup at SS / TT / FF (ps)
+     - +15.1 / +191.4 / +258.8
      - +15.0 / +198.6 / +266.7
      - +0.8 / +228.4 / +280.1
    * - hold at SS / TT / FF (ps)
+     - +23.2 / +12.0 / +5.8
      - +19.3 / +13.9 / +8.0
      - +25.6 / +15.7 / +8.5
    * - setup in shift at SS (ps)
+     - +166.5 (``scan_en`` held)
      - +15.9
      - +17.8
    * - clock slew, skew, latency
+     - 22.3 ps, 42.1 ps, 337 ps
      - 20.1 ps, 30.4 ps, 363 ps
      - 21.7 ps, 48.7 ps, 318 ps
    * - port skew
+     - 12.2 ps
      - 17.1 ps
      - 28.0 ps
    * - logic cells, placed cells, registers
+     - 54,097, 64,517, 6,345
      - 54,526, 64,825, 6,347
      - 53,859, 63,443, 6,375
    * - utilization, cell area
+     - 56.7%, 8,559.9 um2
      - 57.0%, 8,602.5 um2
      - 56.4%, 8,495.2 um2
    * - power at TT (SRAMs, leakage)
+     - 66.6 mW (44.0, 0.98)
      - 66.9 mW (44.0, 0.98)
      - 66.6 mW (44.0, 0.98)
    * - static IR drop (worst rail)
+     - 1.14% (7.9 mV)
      - 1.14% (7.9 mV)
      - 1.13% (7.9 mV)
    * - DRC, router markers
      - 0 in 44 windows, 0
      - 0 in 44 windows, 0
+     - 0 in 44 windows, 0
    * - mutants, coverage
+     - 96.7% / 95.0%, 99.9% / 99.5%
      - 96.7% / 95.0%, 99.9% / 99.5%
      - 96.7% / 95.0%, 99.9% / 99.5%
 

@@ -37,7 +37,7 @@ The routed figures come from the closing run `signoff-8`: `make signoff NUM_CORE
 | detector latency | 401 cycles | 401 for the first and the last data bit on the routed netlist, and cycle-exact against the model in every bench and gate-level run | `signoff-8`, `runs/reports/detector_latency_signoff8.txt` |
 | cells (synthesized, without buffers and ties) | about 48,000 (corrected plan about 54,100, ceiling 108,000) | 53,859 at `EQ_TAPS` = 8 (63,443 placed with buffers, hold buffers and the tree) | `signoff-8` |
 | die area | at most 20,234 um2 | 20,233.54 um2 (179.28 x 112.86 um) | `signoff-8` |
-| utilization at the floorplan | 53% | 52.6% in the frozen outline (56.4% routed) | `signoff-8` |
+| utilization at the floorplan | 53% | 52.5% in the frozen outline (56.4% routed) | `signoff-8` |
 | setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +0.8 ps (TT +228.4, FF +280.1), extracted | `signoff-8` |
 | hold at SS, TT and FF | slack at least 0 | SS +25.6, TT +15.7, FF +8.5 ps | `signoff-8` |
 | clock slew at TT | at most 60 ps | 21.7 ps | `signoff-8` |

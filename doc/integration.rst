@@ -582,7 +582,7 @@ Open items and known limits
 ---------------------------
 
 - ``scan_en`` is timed in mode ``shift`` from run ``signoff-8`` on, except its hold at the ``pclk`` flops, which falls under the crossing's hold exception. The flow does not repair that hold either, because the flow SDC times ``scan_en`` against ``clk`` only.
-- DRC as sign-off runs it covers 44 of the die's 216 windows a draw. Run ``signoff-8`` ran one draw, which passed, so 172 windows of its layout were not checked. Three draws on the layout of run ``signoff-5`` passed.
+- DRC as sign-off runs it covers 44 of the die's 216 windows a draw. Three draws on the layout of run ``signoff-8`` passed (its sign-off and ``signoff run --only drc`` with ``--seed 2`` and ``--seed 3``). The draws may overlap, so at least 84 windows were not checked.
 - Hold at FF has 8.5 ps of slack, at the SI pin of ``u_npbm.second[15][1]``, against the 10 ps margin that the flow keeps for flat SoC timing.
 - The SRAM figures are estimates (see `SRAM views`_), and the GDS holds no SRAM layout.
 - Both SPEF files carry one RC corner.

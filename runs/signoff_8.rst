@@ -160,6 +160,8 @@ The sign-off command ended in ``SIGNOFF PASS rdch: 27 passed; not applicable: lo
      - 96.7% / 95.0%, 99.9% / 99.5%
      - 96.7% / 95.0%, 99.9% / 99.5%
 
+Two more DRC draws on the same GDS, ``signoff run signoff/rdch.toml --only drc --seed 2`` and ``--seed 3``, each with its own ``--out``, passed (``PASS  drc          3 of 3 items passed``), so three draws of 44 of the 216 windows found no violation. The windows that the draws chose are not listed by the check, so their overlap is not known and at least 84 windows were not checked.
+
 The 28 new registers are the borrows. The setup slack at SS is that of the newer prediction term (``u_npbm.first``), which global route had left 17.9 ps short and detailed routing brought to +0.75 ps; Vt recovery then kept it there.
 
 Project reports

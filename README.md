@@ -43,7 +43,7 @@ The routed figures come from the closing run `signoff-8`: `make signoff NUM_CORE
 | clock slew at TT | at most 60 ps | 21.7 ps | `signoff-8` |
 | clock skew, latency at SS | sign-off's limits | 48.7 ps, 318 ps | `signoff-8` |
 | global route overflow | none | none | `signoff-8` |
-| detailed route, DRC, LVS | no violation | 0 router markers; 0 DRC violations in the deck's 44 sampled windows of 216; LVS passes | `signoff-8` |
+| detailed route, DRC, LVS | no violation | 0 router markers; 0 DRC violations in three draws of 44 of the 216 windows (the sign-off's and seeds 2 and 3); LVS passes | `signoff-8` |
 | power at TT on the workload | | 66.6 mW (SRAMs 44.0 mW, leakage 1.0 mW) | `signoff-8` |
 | static IR drop | at most 3% per rail | 1.13% (7.9 mV) on the worst rail | `signoff-8` |
 | stage balance (loop and equalizer stages) | 0 to 80 ps at SS, routed | 2 of 41 outside: error history 121.4 ps and early decision of reader 1 82.5 ps; path metrics 25.4 ps (117.1 in `signoff-7`); the others 0.8 to 80 ps | `signoff-8`, `runs/reports/stage_slack_signoff8_routed.txt` |
@@ -70,7 +70,7 @@ Open (each also in `signoff/pending` where it is a target or a check):
 - Stage balance, early decision of reader 1: 82.5 ps in `signoff-8`, 2.5 ps over the window, because the comparison split that brought the path metrics in also took two carry steps out of this stage. Nothing has been tried on it yet (a split of one bit, or a Vt or sizing change on its own cells by ECO).
 - Setup at SS has 0.8 ps of slack in `signoff-8`, against 15.0 ps in `signoff-7`: detailed routing ended at +0.75 ps on the flow's extraction after global route had left seven endpoints of the newer prediction term (`u_npbm.first`) under 0.
 - The timing models: `write_timing_model` writes no OCV derate and one clock-to-output arc per output, so against the block's own port timing the inputs are optimistic and the outputs pessimistic in setup and optimistic in hold (`make model-compare`, which fails; figures by interface in `doc/integration.rst`). The SoC should time the block's ports flat from the netlist and SPEF.
-- DRC as run by sign-off covers 44 of the die's 216 windows a draw, and `signoff-8` ran one draw in its sign-off, so the other windows of its layout were not checked there.
+- DRC as run by sign-off covers 44 of the die's 216 windows a draw. Three draws on the layout of `signoff-8` passed (its sign-off and `--seed 2` and `--seed 3`); the draws may overlap, so at least 84 windows were not checked.
 - Detailed routing takes 100 to 140 minutes at 12 threads, most of it in the first three passes on M2 end-of-line markers.
 - Two survivors in the mutant draw (31 and 107), both argued unreachable in `doc/verification.rst`.
 - The sync run's own check in the generator finds one false mark on plain data, because a 32-position correlator sits only about three standard deviations above random data. Firmware must close the search window soon after the expected mark (`doc/integration.rst`).

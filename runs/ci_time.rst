@@ -114,6 +114,7 @@ The rehearsal of commit 54b93be, from a clean clone with an empty home folder, t
 CI's own run of commit 8ae8b64, which has the same ``make ci``, took 1,545 s, as long as its run of the sequential ``make ci`` at 6a867b7 (1,543 s).
 The parallel order therefore gained about four minutes in the rehearsals and nothing in CI itself.
 CI's log is not kept in the repository, so where those minutes go there is not known. A share of cores smaller than the machine's would explain it, since the function checks at 8 threads then compete with synthesis and placement, but this was not measured.
+A rehearsal of commit eb3695c from a clean clone with an empty home folder took 1,346 s, with two DRC draws of another clone beside it for its first ten minutes, and every step passed.
 The aim of 20 minutes is still not reached.
 
 .. _checks: checks.rst

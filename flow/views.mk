@@ -32,7 +32,7 @@ gds: final
 	  --gds $(VIEW_CELL_GDS) --black-box $(VIEW_BLACK_BOXES) --top rdch --out $(RDCH_FINAL).gds
 
 # ABSTRACT, NETLIST, PARASITICS, TIMING MODELS AND CONSTRAINTS
-# Each Liberty is written in a session with only its corner loaded
+# Each corner's two Liberty models, max and min, are written in a session with only that corner loaded
 VIEW_SPEF = $(RDCH_VIEWS)/rdch_slow.spef $(RDCH_VIEWS)/rdch_fast.spef
 VIEW_FUNC_SDC = constraints/rdch_func.sdc constraints/rdch_common.sdc
 VIEW_SHIFT_SDC = constraints/rdch_shift.sdc constraints/rdch_common.sdc
@@ -41,8 +41,8 @@ views: final
 	@mkdir -p $(RDCH_VIEWS) $(RDCH_BUILD)/logs
 	$(call view_session,abstract,rdch.v,abstract)
 	$(call view_session,parasitics,rdch_fast.spef,parasitics)
-	$(call view_session,lib_ss,rdch_ss.lib,timing_model,$(VIEW_SPEF) $(VIEW_FUNC_SDC),RDCH_VIEW_CORNER=slow)
-	$(call view_session,lib_ff,rdch_ff.lib,timing_model,$(VIEW_SPEF) $(VIEW_FUNC_SDC),RDCH_VIEW_CORNER=fast)
+	$(call view_session,lib_ss,rdch_ss_min.lib,timing_model,$(VIEW_SPEF) $(VIEW_FUNC_SDC),RDCH_VIEW_CORNER=slow)
+	$(call view_session,lib_ff,rdch_ff_min.lib,timing_model,$(VIEW_SPEF) $(VIEW_FUNC_SDC),RDCH_VIEW_CORNER=fast)
 	$(call view_session,sdc_func,rdch_func.sdc,mode_sdc,$(VIEW_SPEF) $(VIEW_FUNC_SDC),RDCH_VIEW_MODE=func)
 	$(call view_session,sdc_shift,rdch_shift.sdc,mode_sdc,$(VIEW_SPEF) $(VIEW_SHIFT_SDC),RDCH_VIEW_MODE=shift)
 

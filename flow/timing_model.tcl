@@ -312,8 +312,14 @@ proc with_derates {text derated plain through loads bound} {
   }
   return [list [join $lines \n] $shifted]
 }
-lassign [with_derates $text $derated $plain $through $loads min] min_text min_shifted
-lassign [with_derates $text $derated $plain $through $loads max] text shifted
+# A table that does not read leaves the model as written, so that file is set aside before the stage stops
+if {[catch {
+  lassign [with_derates $text $derated $plain $through $loads min] min_text min_shifted
+  lassign [with_derates $text $derated $plain $through $loads max] text shifted
+} message]} {
+  file rename -force $path $path.bad
+  utl::error FLW 225 "The arcs of rdch_$tag.lib could not be moved: $message"
+}
 set min_path $views/rdch_${tag}_min.lib
 set min_text [string map [list "library (rdch_$tag)" "library (rdch_${tag}_min)"] $min_text]
 set handle [open $path w]

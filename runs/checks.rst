@@ -90,6 +90,12 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``scripts/model_compare``
      - copies of the timing model ``rdch_ss.lib`` of ``signoff-7`` with the setup arc of ``fmt_read_gate`` moved by 50 ps and with the pin ``dec_valid`` removed, and a copy of the script with a 5 s session limit
      - the moved arc reported as pessimistic by 24.5 ps where the good model is optimistic by 25.5 ps, ``MODEL COMPARE FAIL: the SS model session stopped: ... ports of the block without a pin in the model: dec_valid``, and ``MODEL COMPARE FAIL: the SS flat session timed out``. The good views fail as well, so the moved arc shows only that the fault is read
+   * - ``scripts/model_compare`` with the max and min models of commit efa5c15
+     - views written by that commit from the tree database ``4_1_cts.odb`` of ``signoff-9``, with parasitics estimated from placement, and a copy of their ``rdch_ss.lib`` with the setup arcs of ``fmt_read_gate`` moved by 50 ps
+     - the good views: ``MODEL COMPARE FAIL: 6 faults at SS and FF (optimistic 6)``, all on ``scan_out[13]`` to ``scan_out[15]``; the copy: ``MODEL COMPARE FAIL: 7 faults at SS and FF (optimistic 6, pessimistic 1)`` with ``SS fmt_read_gate setup: model 325.3 ps, block 375.3 ps, pessimistic by 50.0 ps``
+   * - ``flow/timing_model.tcl``, the arcs moved to the block's timing
+     - a copy of ``constraints/rdch_common.sdc`` without ``set_load`` on the outputs, on the same tree database
+     - ``[ERROR FLW-0225] The arcs of rdch_ss.lib could not be moved: the clock-to-output table cell_rise of apb_pready does not read as one row over the load``, the model as written set aside as ``rdch_ss.lib.bad``, exit 1
 
 The clean clone of commit 762cb16 then ran ``.ci/run`` with an empty home folder in 23 minutes: lock, design, bench and mutants passed, the latency report passed, the floorplan check gave 58 passed and 0 failed after global placement, and the early sign-off run ended in SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
 

@@ -557,9 +557,9 @@ Every session checks what it wrote and stops the target on a fault. A faulty vie
    * - ``build/views/rdch_slow.spef``, ``rdch_fast.spef``
      - ``flow/parasitics.tcl``: OpenRCX with the platform's rules
      - one net for each routed signal net, none without capacitance
-   * - ``build/views/rdch_ss.lib``, ``rdch_ff.lib``
-     - ``flow/timing_model.tcl``: ``write_timing_model``, one session for each corner with only that corner's Liberty loaded
-     - every port as a pin, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, each output of the fast model faster than in the slow one, and a clean read by OpenSTA
+   * - ``build/views/rdch_ss.lib``, ``rdch_ff.lib`` (max models) and ``rdch_ss_min.lib``, ``rdch_ff_min.lib`` (min models)
+     - ``flow/timing_model.tcl``: ``write_timing_model``, one session for each corner with only that corner's Liberty loaded, and the arcs then moved to the block's derated timing (below)
+     - every port as a pin, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, each output of the fast max model faster than in the slow one, moved tables in both models, and a clean read of both by OpenSTA
    * - ``build/views/rdch_func.sdc``, ``rdch_shift.sdc``
      - ``flow/mode_sdc.tcl``: ``write_sdc`` after reading the committed mode SDC, with both corners loaded as in the flow
      - the mode's clock periods, ``scan_en`` held at 0 in func and in shift with a minimum and a maximum delay against ``clk`` and the shift-period bound into ``pclk``, a minimum and a maximum delay on every port but the clocks, and every kind of constraint that the committed files set
@@ -574,6 +574,12 @@ Notes on the views:
 - The netlist has no supply ports. The timing models give VDD and VSS as pg_pins and the LEF and GDS carry them, and no hand-off flow links the netlist by its supplies.
 - The platform's extraction rules hold one process corner, so both SPEF files carry the same parasitics and the corners differ only in their Liberty.
 - The timing models are written from ``constraints/rdch_func.sdc`` with ``scan_en`` left free, so that they also carry the arcs of ``scan_en`` and of the shift paths. The session sets ``::rdch_ideal_drive``, which makes ``constraints/rdch_common.sdc`` leave out ``set_driving_cell``, because ``write_timing_model`` would add the driver's delay to every arc. The models' clock source latency is 0.
+- ``write_timing_model`` applies no ``set_timing_derate`` (its output was the same at derates of 1.0, 1.05 and 1.2 on the database of run ``signoff-8``) and writes one clock-to-output arc per output, from the latest path. The session therefore times every port twice before it moves the arcs: with the SDC's derates, and for the inputs again with ``unset_timing_derate``.
+
+  - An input's setup and hold arcs grow by the margin that the derates take from its worst path inside the block. The margin is the setup slack plus the arrival at the port, or the hold slack less it, so that the port budget, which follows a register's clock arrival and so the derates too, drops out.
+  - ``rst_n`` and ``presetn`` are bounded by ``set_max_delay -ignore_clock_latency`` into the first stage of their synchronizer. ``write_timing_model`` credits their setup arcs with the capturing tree's latency, which the exception removes, so their arcs are set to the delay inside the block and the setup time.
+  - A clock-to-output arc keeps the writer's slope over the load and is moved so that, at the SDC's load on the port plus the pin's own capacitance (which OpenSTA adds to the load), the max model gives the latest derated arrival of a path from a register or SRAM of the block, and the min model the earliest. A combinational arc (``scan_en`` to the gated chain ends) is set the same way to the latest or earliest derated delay inside the block from its input.
+  - The models then carry the block's OCV, so an SoC that derates its own cells keeps the derate of ``rdch`` at 1.0. The min model is read with ``read_liberty -min`` and the max model with ``-max``; the input arcs of the two are the same.
 - The mode SDC files come from ``write_sdc``. ``at_mean_arrival`` is resolved there to a named reference register, so the files need neither the sign-off installation nor ``constraints/rdch_common.sdc``, and the registers they name are leaf cells of ``rdch.v``.
 
 Reports
@@ -683,7 +689,7 @@ It reads the views in ``build/views/`` and the final database that they were wri
 Each corner has two openroad sessions of its own, because OpenSTA mixes the corners when both are loaded:
 
 - The flat session reads the final database, the view SPEF of the corner (``rdch_slow.spef`` or ``rdch_fast.spef``) and the cell Liberty of the corner with the RVT twins of its LVT files.
-- The model session reads the same cell Liberty, the model (``rdch_ss.lib`` or ``rdch_ff.lib``) and a generated top that instantiates ``rdch`` with every signal port wired to a top port of the same name. The technology LEF and ``rdch.lef`` are read only so that openroad can link the top.
+- The model session reads the same cell Liberty, the max model (``rdch_ss.lib`` or ``rdch_ff.lib``) with ``read_liberty -max`` and the min model (``rdch_ss_min.lib`` or ``rdch_ff_min.lib``) with ``-min``, and a generated top that instantiates ``rdch`` with every signal port wired to a top port of the same name. The technology LEF and ``rdch.lef`` are read only so that openroad can link the top. The SDC's cell derate is set to 1.0 on the models, which carry the block's derates already.
 
 Both sessions time the ports as ``flow/timing_model.tcl`` does when it writes the models: ``constraints/rdch_func.sdc`` with ``::clock_tree_built`` and ``::rdch_ideal_drive`` set, ``scan_en`` released from its case analysis, clock source latency 0 and propagated clocks.
 
@@ -716,11 +722,16 @@ We allow 5 ps of pessimism because, with the derates left out of both sessions, 
 A missing input, a session that stops or crashes, and a line of a session's figures that does not read also fail the comparison.
 A port without a pin in the model stops the model session with the port names, because OpenSTA would crash on that top later.
 
-The models of run ``signoff-7`` fail the comparison at both corners, for reasons that lie in ``write_timing_model`` as far as we measured:
+The models as ``write_timing_model`` writes them failed the comparison in runs ``signoff-7`` and ``signoff-8`` at both corners (660 faults in ``signoff-8``), for reasons that lie in the writer as far as we measured:
 
-- The setup and hold arcs of the inputs carry no derate, while the flat paths carry the derates of ``constraints/rdch_common.sdc``, so every input is optimistic in both checks. With the derates left out of both sessions the inputs agree.
-- Each output has one clock-to-output arc, which serves both checks. It is longer than the block's own late path even without derates, so setup is pessimistic beyond the limit, and hold, which takes the same arc with the early derate, is optimistic.
-- ``rst_n``, ``presetn`` and the paths from ``scan_en`` across the clock domains are bounded by ``set_max_delay -ignore_clock_latency``. The setup arcs of the model already contain the latency of the capturing clock, which the exception removes in the block only, so the model is optimistic there by about that latency.
+- The setup and hold arcs of the inputs carry no derate, while the flat paths carry the derates of ``constraints/rdch_common.sdc``, so every input was optimistic in both checks. With the derates left out of both sessions the inputs agreed.
+- Each output has one clock-to-output arc, which serves both checks, and the model session derated that arc as a cell delay, so setup was pessimistic and hold optimistic.
+- ``rst_n`` and ``presetn`` are bounded by ``set_max_delay -ignore_clock_latency``. The writer's setup arcs contain the latency of the capturing clock, which the exception removes in the block only, so the model was optimistic there by about that latency.
+
+Since commit efa5c15 the views hold a max and a min model at each corner with their arcs moved to the block's derated timing (see `Views`_), and the model session keeps the SDC's cell derate off them.
+In run ``signoff-9`` the comparison agrees to within 0.01 ps on 324 of the 330 checks of each corner and fails on six: the setup of ``scan_out[13]`` to ``scan_out[15]`` from ``scan_en`` (181.7 ps optimistic at SS, 109.2 ps at FF).
+That path crosses from ``clk`` to ``pclk`` under ``set_max_delay -ignore_clock_latency``, so the block drops the clock arrival of the output budget's reference register from it, while the model session can only add the arrival that the flat session recorded to a fixed budget.
+The outputs agree by construction, because their arcs are set from the block's arrivals at the SDC's load; the inputs other than the resets agree because the writer's arcs match the block once the derates' share is added.
 
 The check was run once on each of two bad copies of ``rdch_ss.lib``, with the database of run ``signoff-7`` and ``--views`` naming a folder that held the views of that run with the copy in place of the model.
 The command was ``scripts/model_compare --views DIR --db FILE --report FILE``.
@@ -738,6 +749,8 @@ Because the unmodified views fail as well, the shifted arc shows as an SS fault 
    * - pin ``dec_valid`` removed
      - ``MODEL COMPARE FAIL: the SS model session stopped: Error: model_compare, 440 ports of the block without a pin in the model: dec_valid``
      - the verdict line itself
+
+With the max and min models of commit efa5c15, on views that commit wrote from the tree database of run ``signoff-9`` (``4_1_cts.odb``, parasitics estimated from placement), the good views gave the six ``scan_out`` faults above and a copy with the setup arcs of ``fmt_read_gate`` 50 ps later gave a seventh, ``SS fmt_read_gate setup: model 325.3 ps, block 375.3 ps, pessimistic by 50.0 ps``.
 
 Make targets
 ------------

@@ -5,7 +5,9 @@ rdch is delivered as one flat hard block on ASAP7, signed off at 1.0 GHz at the 
 It takes two readers' samples from the analog front end, hands decisions to the LDPC decoder, and is configured over APB on a clock of its own.
 Function, ports and registers are defined in the specification and the interface specification, and these notes give what the SoC must provide around the block.
 
-Every figure below comes from run ``signoff-8`` (``make signoff`` from a clean clone at commit 6d219d0, resumed at commit 418f788 from Vt recovery on, verdict PASS in its sign-off report), unless a table or sentence names another run.
+The closing run of release 1.0 is ``signoff-9`` (``make signoff`` from a clean clone at commit e67865f, every stage once, verdict PASS in its sign-off report, ``runs/signoff_9.rst``).
+It repeated run ``signoff-8`` (a clean clone at commit 6d219d0, resumed at commit 418f788 from Vt recovery on) to the digit: the same router markers after every pass, the same Vt swaps, and the same figures in its sign-off report and project reports.
+The figures below were measured on ``signoff-8`` unless a table or sentence names ``signoff-9``; the timing models and their comparison come from ``signoff-9``, whose views were the first written by commit ae98590.
 
 Placement
 ---------
@@ -303,54 +305,63 @@ In shift the clocks run at 10 ns, so 4,000 ps is 40% of the period.
 ``scan_en`` has its budget against ``clk`` only, and its paths into the ``pclk`` domain are bounded by one shift period instead (see `Scan`_).
 
 The timing models turn these budgets into arcs at the clock pins.
-The table gives their worst values as read from the views, for a 5 fF load where the arc depends on the load.
-``make model-compare`` compared these arcs with the block's own port timing in run ``signoff-8`` and found them optimistic by up to 53 ps at SS (see `Views`_).
+Each corner has a max model (``rdch_ss.lib``, ``rdch_ff.lib``) and a min model (``rdch_ss_min.lib``, ``rdch_ff_min.lib``), which the SoC reads with ``read_liberty -max`` and ``-min``.
+Their arcs carry the block's own OCV derates already, so the SoC keeps the derate of ``rdch`` at 1.0 when it derates its own cells.
+The input arcs are the same in both models; the clock-to-output arcs of the max model give the block's latest derated arrival, and those of the min model its earliest.
+The table gives their worst values as read from the views of run ``signoff-9``, for a 5 fF load plus the pin's own capacitance where the arc depends on the load.
+``make model-compare`` compared the models with the block's own port timing in that run (see `Views`_).
 
-.. list-table:: Port arcs of the timing models (run ``signoff-8``)
+.. list-table:: Port arcs of the timing models (run ``signoff-9``)
    :header-rows: 1
 
    * - ports
      - SS, setup / hold
-     - SS, clock to output
+     - SS, clock to output, latest / earliest
      - FF, setup / hold
-     - FF, clock to output
+     - FF, clock to output, latest / earliest
    * - ``afe_sample*``
-     - -38.4 / 124.6 ps
+     - -13.8 / 145.8 ps
      -
-     - -59.6 / 94.6 ps
+     - -46.6 / 107.0 ps
      -
    * - ``fmt_*``
-     - -73.1 / 124.6 ps
+     - -50.9 / 147.1 ps
      -
-     - -69.0 / 95.4 ps
+     - -56.5 / 107.8 ps
      -
    * - ``afe_gain*``, ``afe_offset*``
      -
-     - 582.5 ps
+     - 595.5 / 423.2 ps
      -
-     - 316.3 ps
+     - 324.1 / 241.7 ps
    * - ``dec_*``
      -
-     - 498.0 ps
+     - 566.2 / 367.9 ps
      -
-     - 276.7 ps
+     - 308.5 / 211.7 ps
    * - ``apb_*`` inputs
-     - 53.1 / 15.1 ps
+     - 71.7 / 32.0 ps
      -
-     - 3.6 / 33.6 ps
+     - 13.2 / 43.3 ps
      -
    * - ``apb_*`` outputs
      -
-     - 365.1 ps
+     - 365.7 / 288.4 ps
      -
-     - 195.4 ps
+     - 197.5 / 159.8 ps
    * - ``scan_en``
-     - 1,420.9 / 198.3 ps
+     - 1,510.4 / 217.4 ps
      -
-     - 827.3 / 126.2 ps
+     - 880.5 / 137.4 ps
+     -
+   * - ``rst_n``, ``presetn``
+     - 57.3 ps / none
+     -
+     - 28.8 ps / none
      -
 
-The setup arc of ``scan_en`` against ``clk`` (1,420.9 ps at SS) is longer than the functional period, so the SoC's functional mode must hold ``scan_en`` at 0, as the block's does.
+The reset arcs hold the delay inside the block to the first synchronizer stage and that stage's setup time, without the tree's latency, because the block bounds both inputs by ``set_max_delay -ignore_clock_latency`` (see `Resets`_); the SoC bounds them the same way.
+The setup arc of ``scan_en`` against ``clk`` (1,510.4 ps at SS) is longer than the functional period, so the SoC's functional mode must hold ``scan_en`` at 0, as the block's does.
 
 Resets and configuration
 ------------------------
@@ -516,16 +527,16 @@ Each session checks what it wrote, renames a faulty view to ``*.bad`` (a faulty 
      - ``build/views/rdch.v``
      - none
      - the block's ports, as many cells as the database without taps and fill, as many scan flops, and a load on every ``scan_in``. It has no supply ports.
-   * - Liberty, slow
+   * - Liberty, slow, max and min
      - ``make views``
-     - ``build/views/rdch_ss.lib``
-     - SS, 0.63 V, 100 C, mode ``func`` with ``scan_en`` free
-     - every port as a pin with its direction, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, and a clean read by OpenSTA. ``make model-compare`` compared every port's slack with the block's own and failed (see the notes below).
-   * - Liberty, fast
+     - ``build/views/rdch_ss.lib`` (max), ``build/views/rdch_ss_min.lib`` (min)
+     - SS, 0.63 V, 100 C, mode ``func`` with ``scan_en`` free, the block's OCV derates included
+     - every port as a pin with its direction, a setup arc on every input but the clocks, a clock-to-output arc on every output, tree latency on both clocks, VDD and VSS as pg_pins, arcs moved to the block's derated timing in both models, and a clean read of both by OpenSTA. ``make model-compare`` compared every port's slack with the block's own (see the notes below).
+   * - Liberty, fast, max and min
      - ``make views``
-     - ``build/views/rdch_ff.lib``
-     - FF, 0.77 V, 0 C, mode ``func`` with ``scan_en`` free
-     - as for the slow model, and the first rise delay of every output shorter than in the slow model. ``make model-compare`` compared it with the block as for the slow model and failed.
+     - ``build/views/rdch_ff.lib`` (max), ``build/views/rdch_ff_min.lib`` (min)
+     - FF, 0.77 V, 0 C, mode ``func`` with ``scan_en`` free, the block's OCV derates included
+     - as for the slow models, and the first rise delay of every output of the max model shorter than in the slow max model. ``make model-compare`` compared them with the block as for the slow models.
    * - SPEF
      - ``make views``
      - ``build/views/rdch_slow.spef``, ``build/views/rdch_fast.spef``
@@ -548,41 +559,18 @@ Notes on the views:
 - The mode SDC files name a reference register for each clock in place of the mean arrival, so they need neither the sign-off installation nor ``constraints/rdch_common.sdc``.
 - The two SPEF files carry the same parasitics, because the kit's extraction rules hold one corner. The corners differ only in their Liberty.
 - No view was read into an SoC design.
-- ``make model-compare`` times every data port of the routed block and of each timing model under the same constraints (the models' own conditions: mode ``func`` with ``scan_en`` free, ideal drive, clock source latency 0) and fails in run ``signoff-8`` (``runs/reports/model_compare_signoff8.txt``). ``write_timing_model`` writes no OCV derate and one clock-to-output arc per output for both checks, so the models' inputs are optimistic in setup and hold, and their outputs are pessimistic in setup and optimistic in hold.
+- ``write_timing_model`` applies no OCV derate and writes one clock-to-output arc per output, from the latest path, so ``flow/timing_model.tcl`` moves its arcs to the block's own derated timing. An input's setup and hold arcs grow by the margin that the derates take from its worst path inside the block. The clock-to-output and combinational arcs keep the writer's slope over the load and are set, at a 5 fF load plus the pin's own capacitance, to the block's latest derated arrival in the max model and its earliest in the min model. ``rst_n`` and ``presetn`` get the delay to their first synchronizer stage and its setup time, without the tree, as their bound has it.
+- ``make model-compare`` times every data port of the routed block and of the models (max model for setup, min model for hold, derate 1.0 on the models) under the same constraints: mode ``func`` with ``scan_en`` free, ideal drive, clock source latency 0. In run ``signoff-9`` (``runs/reports/model_compare_signoff9.txt``) every port check agrees with the block to within 0.01 ps at both corners but six (330 checks a corner), and the comparison fails on those six: the setup of ``scan_out[13]`` to ``scan_out[15]`` from ``scan_en``, optimistic by 181.7 ps at SS and 109.2 ps at FF. That path crosses from ``clk`` to ``pclk`` under ``set_max_delay -ignore_clock_latency``, so the block drops the clock arrival of the output budget's reference register from it, which a fixed budget on the model's top cannot do. It exists only with ``scan_en`` free in mode ``func``.
+- The agreement of the outputs is by construction, since their arcs are set from the block's arrivals at the same load; it shows that the arcs were moved as intended, and at another load the arcs follow the writer's slope. The input arcs other than the resets are moved only by the derates' share of each margin, so their agreement also shows that the writer's own input arcs match the block.
+- In run ``signoff-8`` the models as ``write_timing_model`` writes them failed the same comparison with 660 faults, up to 53 ps optimistic at SS (output hold of ``afe_``, ``runs/reports/model_compare_signoff8.txt``).
 
-.. list-table:: Largest optimism of the timing models against the block, in ps (run ``signoff-8``)
-   :header-rows: 1
-
-   * - interface
-     - SS
-     - FF
-   * - ``afe_``
-     - 53.0 (output hold)
-     - 25.9
-   * - ``fmt_``
-     - 22.8
-     - 12.7
-   * - ``dec_``
-     - 29.4 (output hold)
-     - 14.3
-   * - ``apb_``
-     - 27.3
-     - 12.8
-   * - ``scan_``
-     - 162.6
-     - 101.3
-   * - ``rst_n``, ``presetn``
-     - 276.6 (the bounded delay)
-     - 168.9
-
-The SoC should time the block's ports flat, from the netlist ``rdch.v`` and the SPEF, as sign-off does, and use the Liberty models only where those margins are added.
-The ``scan_`` and reset rows come from the bounded delays with ``-ignore_clock_latency``, whose arcs in the models still hold the capture clock's latency.
+The SoC can time the block's ports with the models, read as max and min, outside the ``scan_en`` to ``pclk`` chain-end paths of the test mode, or flat from the netlist ``rdch.v`` and the SPEF as sign-off does.
 
 Open items and known limits
 ---------------------------
 
 - ``scan_en`` is timed in mode ``shift`` from run ``signoff-8`` on, except its hold at the ``pclk`` flops, which falls under the crossing's hold exception. The flow does not repair that hold either, because the flow SDC times ``scan_en`` against ``clk`` only.
-- DRC as sign-off runs it covers 44 of the die's 216 windows a draw. Three draws on the layout of run ``signoff-8`` passed (its sign-off and ``signoff run --only drc`` with ``--seed 2`` and ``--seed 3``). The draws may overlap, so at least 84 windows were not checked.
+- DRC as sign-off runs it covers 44 of the die's 216 windows a draw. Three draws on the layout of run ``signoff-9`` passed (its sign-off and ``signoff run --only drc`` with ``--seed 2`` and ``--seed 3``), as three did on that of ``signoff-8``. The draws may overlap, so at least 84 windows were not checked.
 - Hold at FF has 8.5 ps of slack, at the SI pin of ``u_npbm.second[15][1]``, against the 10 ps margin that the flow keeps for flat SoC timing.
 - The SRAM figures are estimates (see `SRAM views`_), and the GDS holds no SRAM layout.
 - Both SPEF files carry one RC corner.

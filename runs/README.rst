@@ -208,6 +208,26 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - 0 (router), 0 in the DRC windows drawn
      - 53,859 logic cells, 8,495.2 um2 of cells
      - `signoff_8`_
+   * - ``split-trial``
+     - e67865f with ``SPLIT`` = 1 in ``rtl/rdch_acs.sv`` (one low bit of the comparisons in the ACS stage), ``make route NUM_CORES=4`` without detailed routing
+     - global route, then Vt recovery on it and the stage-slack report
+     - -7.3 (global route), +2.5 after Vt recovery
+     - -7.7
+     - +9.8 (FF, after Vt recovery, estimate)
+     - 0
+     - not run
+     - 64,620 placed cells, 57%; early decision 82.5 and 89.8 ps against 44.9 and 63.5 for ``SPLIT`` = 2 on the same footing
+     - `split_trial`_
+   * - ``signoff-9``
+     - e67865f, the RTL and flow of ``signoff-8``; views and model comparison of ae98590
+     - sign-off: ``SIGNOFF PASS``, 27 passed; stage slack 2 of 41 over 80 ps (as ``signoff-8``); model comparison 6 faults, against 660
+     - +0.8 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (router), 0 in the DRC windows drawn
+     - 53,859 logic cells, 8,495.2 um2 of cells; every figure equal to ``signoff-8``
+     - `signoff_9`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -238,7 +258,7 @@ The flow should have kept the frozen outline. From commit 18c3424 on, the floorp
 Unit picture
 ------------
 
-``floorplan_units.png`` is drawn by ``scripts/unit_picture`` from the final database of ``signoff-5``, and it will be drawn again from the closing run.
+``floorplan_units.png`` is drawn by ``scripts/unit_picture`` (``make unit-picture``) from the final database of the closing run ``signoff-9``, and came out byte for byte as from ``signoff-8``; the figures below are those of ``signoff-5``, when it was first drawn.
 It shows the die, the seven SRAMs by name and the standard cells coloured by unit.
 The front ends and the sample buffer sit by the sample-buffer SRAMs on the west, the equalizer above them, the branch metrics and ACS in the middle and the backward pass in the south-east beside its SRAMs in the east column.
 
@@ -264,3 +284,5 @@ Each square of 1.08 um is drawn in the unit with the most cell area in it, or in
 .. _closing_a: closing_a.rst
 .. _signoff_7: signoff_7.rst
 .. _signoff_8: signoff_8.rst
+.. _signoff_9: signoff_9.rst
+.. _split_trial: split_trial.rst

@@ -115,6 +115,7 @@ CI's own run of commit 8ae8b64, which has the same ``make ci``, took 1,545 s, as
 The parallel order therefore gained about four minutes in the rehearsals and nothing in CI itself.
 CI's log is not kept in the repository, so where those minutes go there is not known. A share of cores smaller than the machine's would explain it, since the function checks at 8 threads then compete with synthesis and placement, but this was not measured.
 A rehearsal of commit eb3695c from a clean clone with an empty home folder took 1,346 s, with two DRC draws of another clone beside it for its first ten minutes, and every step passed.
+CI's own run of commit e67865f, the same ``make ci``, took 1,338 s (22.3 minutes).
 The aim of 20 minutes is still not reached.
 
 .. _checks: checks.rst

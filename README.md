@@ -82,7 +82,7 @@ Open (each also in `signoff/pending` where it is a target or a check):
 
 ## Release
 
-Release 1.0 takes its figures from the closing run `signoff-9` (`runs/signoff_9.rst`): its RTL, constraints and flow are those of commit e67865f, its views and model comparison those of ae98590, and the commits after ae98590 change only documents and run records.
+Release 1.0 is commit e7b1f3f. Its figures are those of the closing run `signoff-9` (`runs/signoff_9.rst`): its RTL, constraints and flow are those of commit e67865f, its views and model comparison those of ae98590, and the commits after ae98590 change only documents and run records.
 
 `signoff run signoff/rdch.toml --release` was not run, because `signoff/pending` still holds three rows, and the release bars need it empty. Release 1.0 is named with them open:
 - `stage_slack`: the error history (121.4 ps) and the early decision of reader 1 (82.5 ps) lie over the 0 to 80 ps window, each with three attempts recorded. The requirements end the job only when this report meets its target, so the block does not meet that target in this release.

@@ -116,6 +116,7 @@ The parallel order therefore gained about four minutes in the rehearsals and not
 CI's log is not kept in the repository, so where those minutes go there is not known. A share of cores smaller than the machine's would explain it, since the function checks at 8 threads then compete with synthesis and placement, but this was not measured.
 A rehearsal of commit eb3695c from a clean clone with an empty home folder took 1,346 s, with two DRC draws of another clone beside it for its first ten minutes, and every step passed.
 CI's own run of commit e67865f, the same ``make ci``, took 1,338 s (22.3 minutes).
-The aim of 20 minutes is still not reached.
+A rehearsal of commit bbfaccf, the same ``make ci``, from a clean clone with an empty home folder and alone on the machine, took 1,083 s (18.1 minutes), and every step passed.
+So the checks fit in 20 minutes on an idle machine of this kind, while CI's own runs have taken 22 to 26 minutes; why those run slower is not known, since their logs are not kept here.
 
 .. _checks: checks.rst

@@ -78,7 +78,7 @@ Open (each also in `signoff/pending` where it is a target or a check):
 - The front end's model shows two limits of the timing loop: a 0.4-sample phase step in the weak direction slips one bit, and acquisition can settle 0.65 sample off the window centre, so the specification states a residual frequency error of 20 ppm over the 40,000-cycle gate.
 - In `align` the lead sector has 60 errors in 9,522 bits against none in the lag sector; trials in the model tie the count to where both readers sample between converter samples rather than to the lead (`doc/verification.rst`).
 - The hold of `scan_en` at the `pclk` registers falls under the crossing's hold exception in shift mode, and the flow does not repair it.
-- CI took 1,338 s in its own run of commit e67865f against an aim of 20 minutes (`runs/ci_time.rst`).
+- CI took 1,338 s in its own run of commit e67865f against an aim of 20 minutes, while a rehearsal of commit bbfaccf alone on the machine took 1,083 s (`runs/ci_time.rst`).
 
 ## Release
 
@@ -95,7 +95,7 @@ The other open items above are limits of the release as well.
 
     make ci
 
-runs the lock, design, bench, mutant and coverage checks of `signoff` (the project's sign-off command, which must be installed) and the loop latency report beside synthesis, then the flow through global placement with the scan chains, and then `signoff run --early` on the placed database beside the floorplan and scan check. It took 21 minutes in a rehearsal from a clean clone with an empty HOME on commit 54b93be, with a flow running beside it, and 22 minutes (1,338 s) in CI's own run of commit e67865f (`runs/ci_time.rst`). `.ci/run` installs what these use and calls it.
+runs the lock, design, bench, mutant and coverage checks of `signoff` (the project's sign-off command, which must be installed) and the loop latency report beside synthesis, then the flow through global placement with the scan chains, and then `signoff run --early` on the placed database beside the floorplan and scan check. It took 18 minutes (1,083 s) in a rehearsal from a clean clone with an empty HOME on commit bbfaccf, alone on the machine, and 22 minutes (1,338 s) in CI's own run of commit e67865f (`runs/ci_time.rst`). `.ci/run` installs what these use and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (to the routed, filled and extracted database), `make gds`, `make views` (LEF abstract, Liberty max and min models at SS and FF, netlist, SPEF at both corners and SDC for `func` and `shift` under `build/views/`, see `doc/integration.rst`), `make reports` (stage slack, clock, cells, loop latency and detector latency), `make model-compare`, `make scan-shift`, `make reset-sim`, `make signoff` (all of them and `signoff run`), `make latency`, `make unit-picture`, `make vectors` (regenerates `tests/cases/`, about four minutes).
 

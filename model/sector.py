@@ -40,10 +40,10 @@ class Sector:
         self.reset()
 
     def reset(self):
-        # GATES
-        self.read_gate_q = 0
+        # GATES: rst leaves the effective gate high
+        self.read_gate_q = 1
         self.servo_gate_q = 0
-        self.gate = 0
+        self.gate = 1
         self.gate_rise = 0
         self.live = 0
         self.capturing = 0
@@ -167,8 +167,8 @@ class Sector:
         # GATES
         effective = self.read_gate_q & (1 - self.servo_gate_q)
         rise = effective & (1 - self.gate)
-        abort = rise & (1 - self.live)
-        live_start = self.gate_rise & inputs["configured"]
+        abort = rise & (self.replaying | self.replay_valid)
+        live_start = self.gate_rise
         live_next = self.gate & (self.live | live_start)
 
         # REPLAY STREAM
@@ -358,6 +358,6 @@ class Sector:
         self.capturing = capturing_next
         self.have_capture = self.have_capture | live_start
         self.gate = effective
-        self.gate_rise = rise
+        self.gate_rise = rise & inputs["configured"]
         self.read_gate_q = inputs["fmt_read_gate"] & 1
         self.servo_gate_q = inputs["fmt_servo_gate"] & 1

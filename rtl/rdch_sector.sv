@@ -52,22 +52,24 @@ module rdch_sector (
 
   assign effective = read_gate_q & ~servo_gate_q;
   assign rise = effective & ~gate;
-  assign abort = rise & ~live;
-  assign live_start = gate_rise & configured;
+  assign abort = rise & (replaying | replay_valid);
+  assign live_start = gate_rise;
   assign live_next = gate & (live | live_start);
 
+  // rst leaves the effective gate high, so a gate held through the reset is no rise. A rise counts only with a
+  // configuration landed before its cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_gate_q <= 1'b0;
+      read_gate_q <= 1'b1;
       servo_gate_q <= 1'b0;
-      gate <= 1'b0;
+      gate <= 1'b1;
       gate_rise <= 1'b0;
       live <= 1'b0;
     end else begin
       read_gate_q <= fmt_read_gate;
       servo_gate_q <= fmt_servo_gate;
       gate <= effective;
-      gate_rise <= rise;
+      gate_rise <= rise & configured;
       live <= live_next;
     end
   end

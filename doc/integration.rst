@@ -370,8 +370,9 @@ Resets
 ^^^^^^
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
-Each is asynchronous at its pin, active low, and passes a reset synchronizer in its own domain, so its clock must run for the reset to take effect.
-A pulse of one cycle of its own clock is enough.
+Each is asynchronous at its pin, active low, and passes a three-flop reset synchronizer in its own domain, so its clock must run for the reset to take effect.
+The reset acts at the fourth edge of its own clock that samples the pin low, and the domain runs again from the fourth edge that samples it high.
+Each pin must stay low for at least two cycles of its own clock. The synchronizer's first flop has no asynchronous clear, so a pulse of one period has a single edge inside it, and the reset can be lost when that edge falls in the setup or hold window of either transition.
 Both must be asserted at power-up.
 
 .. list-table::
@@ -381,7 +382,7 @@ Both must be asserted at power-up.
      - ``clk`` domain
      - ``pclk`` domain and firmware
    * - ``rst_n`` alone
-     - Every register returns to its reset value within three ``clk`` edges. The codes return to 32, a sector or replay stops and ``dec_valid`` falls. The configuration is lost and "configuration needed" rises.
+     - Every register takes its reset value at the fourth ``clk`` edge that samples ``rst_n`` low. The codes return to 32, a sector or replay stops and ``dec_valid`` falls. The configuration is lost and "configuration needed" rises.
      - The APB registers keep their values, and the block sends them again by itself. Accesses to the ``clk``-side registers (0x200 and above) end with PSLVERR until they have landed.
    * - ``presetn`` alone
      - The block keeps working on its configuration until the defaults land, which happens only when the gate is low, no replay runs and the last sector has drained.
@@ -393,7 +394,7 @@ Configuration sequence
 1. Assert ``rst_n`` and ``presetn`` with both clocks running, and release them.
 2. Write CTRL, SECTOR, LOOPS_AGC, LOOPS_TIMING, LMS, TARGET, PRED1_LO to PRED2_HI, SYNC_TEMPLATE_LO and SYNC_TEMPLATE_HI, SYNC_THRESHOLD, REL_SCALE, and COEF for both readers and every tap.
 3. Read XFER_STATUS until it is 0. The configuration has then landed in ``clk``, and STATUS shows ``configured``.
-4. Raise the read gate. A gate that was already high when the configuration landed is ignored until it falls and rises again.
+4. Raise the read gate. A gate that was high through the clk reset, or already high when the configuration landed, is ignored until it falls and rises again.
 
 A write made during a sector lands only after the gate has fallen, no replay runs or waits, and the last bit has left the block.
 Firmware that needs a new setting in the next sector reads XFER_STATUS until it is 0 before that sector's gate rises.

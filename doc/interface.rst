@@ -33,7 +33,7 @@ Budgets count from the mean clock arrival at the port registers.
      - async
      - north centre
      -
-     - clk-domain reset, active low, at least one ``clk`` cycle
+     - clk-domain reset, active low, at least two ``clk`` cycles
    * - ``pclk``
      - in
      - 1
@@ -47,7 +47,7 @@ Budgets count from the mean clock arrival at the port registers.
      - async
      - north centre
      -
-     - pclk-domain reset, active low, at least one ``pclk`` cycle
+     - pclk-domain reset, active low, at least two ``pclk`` cycles
    * - ``afe_sample0``, ``afe_sample1``
      - in
      - 7 each

@@ -3,7 +3,7 @@ Registers
 
 The register file is an APB completer on ``pclk`` with a 12-bit byte address and 32-bit words.
 The configuration registers live in the pclk domain and are read back from there.
-The block uses a copy in the clk domain that is updated by whole transfers of the configuration, and such a transfer lands only while the read gate is low, no replay is running or pending, and the last bit of the previous sector has left the block.
+The block uses a copy in the clk domain that is updated by whole transfers of the configuration, and such a transfer lands only while the effective gate is low, no replay is running or pending, and the last bit of the previous sector has left the block.
 Registers at 0x200 and above belong to the clk domain.
 A read of one of them returns a snapshot taken in clk for that access, and a write to COMMAND gives one-cycle pulses in clk.
 
@@ -193,7 +193,7 @@ The clk-side registers show the state of the block and have no reset of their ow
      - 0
      -
      - 0
-     - a written value has not landed yet (a write is pending or a transfer is in flight)
+     - a written value has not landed yet: 1 from a configuration write, and from the start of any transfer (the one that a reset starts included), until the pclk edge after pclk sees the transfer's acknowledge
    * -
      -
      -
@@ -402,9 +402,9 @@ Each domain has its own reset, and neither resets the other.
      - pclk registers can be read and written, and writes wait to be carried over. Once pclk sees configuration needed, within three pclk edges of the start of the reset, clk-side accesses end with PSLVERR.
    * - clk reset while a clk-side access is in progress
      - The access completes with OKAY. If clk had not yet taken it, it is served at the first clk edge after the reset, so a read returns the state after the reset and a COMMAND pulse follows the reset. If clk had taken it, the read returns the snapshot from before the reset, and the reset clears the effect of a command.
-   * - clk reset alone, of any length including one cycle of ``rst_n``
-     - The configuration in clk returns to its defaults, ``configured`` falls and configuration needed rises and stays high until a transfer lands. The APB registers keep their values and are sent again. A transfer that was waiting lands at the first clk edge after the reset, as soon as a transfer may land.
+   * - clk reset alone, of any length from the minimum of two cycles of ``rst_n``
+     - The configuration in clk returns to its defaults, ``configured`` falls and configuration needed rises and stays high until a transfer lands. The APB registers keep their values and are sent again. A transfer that was waiting lands as soon as a transfer may land. The reset leaves the gate input registers high, so that is the fourth edge at which the clk domain runs again at the earliest, and later while the effective gate stays high.
    * - first cycle after a clk reset
-     - A waiting clk-side access is served at that edge, and a waiting transfer lands there if a transfer may land.
+     - A waiting clk-side access is served at that edge.
    * - both resets at once
      - Both domains return to their reset state. They must both be asserted at power-up.

@@ -204,7 +204,9 @@ Resets
 ------
 
 Every register has a synchronous reset.
-``rst_n`` and ``presetn`` each pass a reset synchronizer in their own domain.
+``rst_n`` and ``presetn`` each pass a three-flop reset synchronizer in their own domain.
+A reset acts at the fourth edge of the domain's clock that samples the pin low, and the domain runs again from the fourth edge that samples it high.
+Each pin must stay low for at least two cycles of its own clock.
 A clock gate's enable includes its domain's synchronized reset, so that gated banks see edges during reset.
 The effects of a reset of one domain alone are given in the interface specification.
 

@@ -210,7 +210,7 @@ With ``align`` added, the bench check (``--only bench``) on a loaded machine gav
    * - ``+test=reset_clk``
      - 15,000
      - 0.3 s
-     - A 6-cycle and a 1-cycle ``rst_n`` pulse, each in a sector with status reads in flight. No data leaves after the reset. A clk-side read set up at the first pclk edge after ``rst_n`` rises ends with PSLVERR (6 cycles) or returns STATUS with ``configured`` low (1 cycle), configuration needed is raised, the configuration lands again and the next sector runs normally.
+     - A 6-cycle and a 1-cycle ``rst_n`` pulse, each in a sector with status reads in flight. The 1-cycle pulse lies below the interface's minimum of two cycles, and runs here because simulation samples it without metastability. No data leaves after the reset. A clk-side read set up at the first pclk edge after ``rst_n`` rises ends with PSLVERR (6 cycles) or returns STATUS with ``configured`` low (1 cycle), configuration needed is raised, the configuration lands again and the next sector runs normally.
      - 7, 8
    * - ``+test=reset_pclk``
      - 17,000

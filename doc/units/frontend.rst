@@ -205,6 +205,7 @@ Saturation of ``proportional`` and ``increment`` changes no port, since any clam
 The four loop registers load only when ``rst``, ``restart`` or ``run`` is 1, through a clock gate.
 
 * ``restart[n]`` = 1 loads ``proportional``, ``increment`` and ``integrator`` with 0 and ``phase_acc`` with ``PHASE_START``, whatever ``run`` is.
+  ``rst`` loads them as ``restart`` does, so PHASE reads 0x00300030 after a clk reset.
 * Otherwise ``run[n]`` = 1 applies the equations above.
 * With ``run[n]`` = 0 the four registers hold.
 

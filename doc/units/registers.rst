@@ -208,7 +208,7 @@ Configuration needed
 ^^^^^^^^^^^^^^^^^^^^
 
 ``cfg_needed`` is set by ``rst`` and by ``prst_seen`` and cleared only by a landing.
-Because it is a level held in clk, a clk reset of any length (one cycle included) is seen by pclk, which then starts a transfer.
+Because it is a level held in clk, every clk reset is seen by pclk however short the reset was, and pclk then starts a transfer.
 Its synchronized copy ``needed_seen`` resets to 1 with ``prst``, so right after a pclk reset a transfer starts and clk-side accesses are refused before clk has had time to answer.
 ``configured`` is cleared only by ``rst``, and the block keeps its read gate masked while it is low.
 

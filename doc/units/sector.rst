@@ -88,7 +88,8 @@ Notation
 
 ``x[n]`` is the value that register or input ``x`` holds in cycle ``n``, and the clock edge at the end of cycle ``n`` loads ``x[n+1]``.
 We write ``x'`` for ``x[n+1]`` in the equations, where every other name is taken in cycle ``n``.
-When ``rst`` is 1 in cycle ``n``, every register takes the value 0 in cycle ``n+1`` and nothing else happens, except the macro access of that cycle (see `Reset of the sector unit`_).
+When ``rst`` is 1 in cycle ``n``, every register takes its reset value in cycle ``n+1`` and nothing else happens, except the macro access of that cycle (see `Reset of the sector unit`_).
+The reset value is 0, except for ``read_gate_q`` and ``gate``, whose reset value is 1.
 
 The sample of cycle ``s`` is ``sample_q[s]``.
 At the middle window offset its main response is in ``z[s+5]``, and the ACS word of its bit is in cycle ``s+10``.
@@ -101,10 +102,12 @@ Live sectors
 The gate input registers load ``fmt_read_gate`` and ``fmt_servo_gate`` at every edge.
 The effective gate ``E = read_gate_q & ~servo_gate_q`` is registered once more into ``gate``, and a rise is a cycle ``x`` with ``E[x] = 1`` and ``gate[x] = 0``.
 
-A rise in cycle ``x`` starts a live sector in cycle ``c0 = x + 2`` if ``configured[x+1]`` is 1.
+A rise in cycle ``x`` starts a live sector in cycle ``c0 = x + 2`` if ``configured[x]`` is 1, that is, if a configuration landed at the edge that loaded ``read_gate_q[x]`` or earlier.
 The sector's samples are those of cycles ``c0`` to ``c1 - 1``, where ``c1 = y + 2`` for the first cycle ``y > x`` with ``E[y] = 0``.
 At the ports this means that a sample belongs to the sector when it is captured two edges after an edge that captured the read gate high and the servo gate low.
-A rise with ``configured`` low is ignored together with the rest of that gate, so after a clk reset the gate must fall and rise again once ``configured`` is 1.
+A rise with ``configured`` low is ignored together with the rest of that gate.
+``rst`` leaves the effective gate high in the first cycle after the reset, so a gate held high through the reset is no rise.
+After a clk reset, a gate that was high through the reset, or high in the cycle at whose end the first configuration landed, therefore starts no sector until it falls and rises again.
 
 We number the samples of a sector ``n = 0, 1, ...`` from its first cycle.
 The same numbering holds for a replay, whose first cycle is ``r0`` (see `Replay`_).
@@ -224,7 +227,7 @@ A word is written in the cycle after its last slot is filled, and the macro take
 
 The unit counts the words written since the start, up to 512.
 The capture has wrapped when a word is written while the count is already 512, which is the 513th word overwriting the start.
-``capture_wrapped`` shows this, from cycle ``c0 + 2052`` at the earliest, and is cleared in cycle ``c0 + 1`` of every live sector.
+``capture_wrapped`` is 1 from the cycle after the last sample of the 513th word, ``c0 + 2049`` at the earliest, and is cleared in cycle ``c0 + 1`` of every live sector.
 
 Replay
 ^^^^^^
@@ -233,6 +236,7 @@ A replay request comes from ``replay_cmd``, or from the miss of a live sector wh
 ``replay_cmd`` is taken only while no replay runs, no replay starts in that cycle and a live sector has started since the reset.
 A miss in the same cycle as a rise requests nothing.
 A request waits (``pending``) until the replay starts, and a rise drops it because the new sector overwrites the capture.
+A command taken in the cycle of a rise waits for the new sector.
 A miss during a replay never requests another one.
 
 The replay starts in cycle ``p`` when a request is pending, no replay runs and ``E[p]``, ``gate[p]`` and the live sector are all 0.
@@ -355,7 +359,7 @@ Status
    * - ``dec_sync_found``
      - 1 from the cycle after the detection until the last cycle of that sector's ``run``
    * - ``sync_found``
-     - set in the cycle after a detection, cleared at ``n = 0`` of every live sector and unwrapped replay
+     - set in the cycle after a detection, 0 from cycle ``n = 0`` of every live sector and unwrapped replay
    * - ``sync_missed``
      - set in the cycle after a miss, cleared in the cycle after ``clear_sticky`` (a miss in the ``clear_sticky`` cycle leaves it set)
    * - ``sector_count``
@@ -372,7 +376,8 @@ A replay of a wrapped capture leaves ``sync_found`` as it was and keeps ``dec_sy
 Reset of the sector unit
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``rst`` clears every register, which returns the unit to idle, drops any request or replay and forgets the capture.
+``rst`` returns the unit to idle, drops any request or replay and forgets the capture.
+It sets ``read_gate_q`` and ``gate`` to 1 and every other register to 0, so the unit leaves the reset as if the effective gate had been high, and no transfer lands while a gate held through the reset stays high.
 A sector cut by the reset counts neither a detection nor a miss.
 The macros keep their words, and the access of a cycle with ``rst`` set still follows the control registers of that cycle.
 No output depends on a word from before a reset, because a replay reads only words of the capture of the latest live sector.

@@ -147,7 +147,7 @@ The generator derives the settings from the channel.
 Runs
 ----
 
-Every run starts with both resets, writes the configuration and waits until XFER_STATUS reads zero.
+Every run starts with both resets, writes the configuration and waits until XFER_STATUS reads zero, except ``reset_clk``, which starts with the read gate high.
 The durations are run times of the bench as the sign-off bench check builds it with Verilator (``--timing``, one thread), one run at a time. Before ``align`` was added, the eleven runs took 4.0 s together.
 In the sign-off bench check (``--only lock,design,bench``) on a loaded machine those eleven runs took 5.3 s of simulation, and the check reported 48 s, which also counts the Verilator build.
 The design check before it took 31 s.
@@ -188,9 +188,9 @@ With ``align`` added, the bench check (``--only bench``) on a loaded machine gav
      - Servo bursts with the read gate low leave the codes and outputs unchanged. A read gate raised under the servo gate starts the sector when the servo gate falls. The burst before that sector swings to 70 LSB, so the converter clips and the interpolator output saturates while the codes hold. A servo gate raised inside a sector ends its data at the bit sampled then.
      - R6
    * - ``+test=replay``
-     - 13,000
-     - 0.2 s
-     - A sector read 10% low with offsets, then a commanded replay: the codes hold and the replay finds the mark and the same data. A second replay is aborted by a read gate 300 cycles in, before its mark: no mark or data from it, the codes hold, and the new sector runs normally.
+     - 15,500
+     - 0.1 s
+     - A sector read 10% low with offsets, then a commanded replay: the codes hold and the replay finds the mark and the same data. A second replay is aborted by a read gate 300 cycles in, before its mark: no mark or data from it, the codes hold, and the new sector runs normally. Then four short sectors on random data (``acq_len`` 30, ``search_len`` 100), each replayed with a 20-cycle gate whose rise falls in the replay's last run cycle ``p + L + 4`` or in the cycle before. With SYNC_THRESHOLD at 0x7FFF (``L`` = 60), the rise in the last run cycle leaves the replay's miss counted and the rise before it aborts the replay with nothing counted. With 0x8000, where every window cycle hits (``L`` = 40), the replay's detection in its last run cycle counts and its nine bits leave with ``dec_sector_start``, 401 cycles after their samples as for the live sector, while the rise before it aborts the replay. The generator checks that each rise fell in the intended run cycle.
      - 9
    * - ``+test=miss``
      - 24,000
@@ -208,9 +208,9 @@ With ``align`` added, the bench check (``--only bench``) on a loaded machine gav
      - A REL_SCALE write during a sector stays pending until after its last valid bit. That sector uses scale 1.0 (odd reliabilities appear) and the next one 2.0 (none appear). A two-cycle clk reset 6 cycles before a gate rise: that gate gives no mark and no data, configuration needed is seen, and a fresh gate runs normally. Ten refused accesses end with PSLVERR and zero read data, and SECTOR and XFER_STATUS read as before. Ten sectors of 179 cycles with one-cycle gaps find their marks and give their data, and the flag queue holds eight changes in eight of them without dropping one. A sector with every ``pred1`` at -16: backward-pass costs pass 255 after the first and after the second step of a cycle, and every valid bit follows the max-log rule with saturated costs. A 10,000-cycle sector at g0 = g1 = 2 runs at about 10% bit errors (the bound here is 15%) on metric differences of a few units, and every valid bit follows the max-log rule.
      - R2, R3
    * - ``+test=reset_clk``
-     - 15,000
-     - 0.3 s
-     - A 6-cycle and a 1-cycle ``rst_n`` pulse, each in a sector with status reads in flight. The 1-cycle pulse lies below the interface's minimum of two cycles, and runs here because simulation samples it without metastability. No data leaves after the reset. A clk-side read set up at the first pclk edge after ``rst_n`` rises ends with PSLVERR (6 cycles) or returns STATUS with ``configured`` low (1 cycle), configuration needed is raised, the configuration lands again and the next sector runs normally.
+     - 19,500
+     - 0.2 s
+     - Power-up with the read gate high for 600 cycles and ``presetn`` released four pclk cycles ahead of ``rst_n``: the defaults wait (XFER_STATUS reads 3, STATUS ends with PSLVERR), the codes hold, no data leaves, and COUNTS reads 0 once the gate has fallen and the defaults have landed. Then a 6-cycle and a 1-cycle ``rst_n`` pulse, each in a sector with status reads in flight. The 1-cycle pulse lies below the interface's minimum of two cycles, and runs here because simulation samples it without metastability. No data leaves after the reset. A clk-side read set up at the first pclk edge after ``rst_n`` rises ends with PSLVERR (6 cycles) or returns STATUS with ``configured`` low (1 cycle), configuration needed is raised, the configuration lands again and the next sector runs normally. Last, a 2-cycle and an 8-cycle ``rst_n`` pulse in a sector with a REL_SCALE write waiting, with the read gate held high through each reset and for 1,300 cycles after it, over a preamble and mark placed where a sector started by the reset would find them: the transfer still waits, the codes hold, no mark, bit, start pulse or count results, and after the gate falls the configuration lands and a fresh sector runs normally.
      - 7, 8
    * - ``+test=reset_pclk``
      - 17,000
@@ -268,6 +268,13 @@ Other observations:
   A sweep of the offset from -0.5 to +0.4 T at the usual start gave 3 to 85 errors per sector, all within the bound, with the most errors between -0.2 and -0.3 T.
   These trials ran in the model only and are not part of the vector set.
 * An automatic replay after a miss plays the same samples with the same configuration, so it misses again (``miss``).
+* The replay-end cases of ``replay`` have limits of their own.
+  ``sync_found`` is never seen at the port, because the short gate's sector clears it one cycle after the replay's detection sets it, so the detection is checked through ``sector_count`` and the bits.
+  ``sync_missed`` is set by the live sector and the short gate as well, so COUNTS is what separates the cases.
+  ``dec_sync_found`` cannot rise there, since a detection in a sector's last cycle keeps it low by rule.
+  In every cycle these cases reach, ``replaying`` and ``replay_valid`` are equal, so the ``replay_valid`` term of the abort is not tested on its own.
+  Rises from ``p + L + 5`` on are not covered.
+* At power-up the defaults' search window is empty, so a sector started under a gate held through the reset could only show in COUNTS, the APB reads and the codes, which ``reset_clk`` checks.
 * Some sectors that drive a loop to its limit are not checked against the written data: the steepest LMS step in ``drift`` (about half the bits are wrong), the 1,500 ppm sector in ``window``, and the floor and ceiling sectors in ``window``, whose gain is far off when the search window opens.
   Their outputs are still compared bit by bit with the model.
 * In earlier vector sets the burst ahead of the masked sector in ``servo`` was overwritten by that sector's channel samples, so the servo gate was high over plain channel samples.
@@ -275,6 +282,8 @@ Other observations:
 
 Deliberate failures were seen: a flipped expected bit in ``clk.hex`` and in ``pclk.hex``, a shortened ``clk.hex``, a missing run folder, a copy of the RTL with ``dec_rel[5]`` inverted (port and rule failures), and a copy with ``apb_pslverr`` forced high in reset, each ended with ``BENCH FAIL``.
 A bench copy with a short watchdog printed the watchdog message and failed.
+On a copy of the RTL with the sector control of commit 51731ac, before its abort and gate-reset mend, the new vectors fail in ``replay`` and ``reset_clk`` and pass in the other ten runs.
+``replay`` first fails at the COUNTS read after the first replay-end case (0x00030004 expected, 0x00020004 read) and then at the replay's nine bits (``dec_valid`` missing from clk edge 13,924), and ``reset_clk`` at the XFER_STATUS read under the power-up gate (3 expected, 0 read).
 The generator's checks were seen to fail on the scenario mistakes found while writing them.
 The checks of the refused accesses, the short sectors and the threshold sectors were also run on broken copies of their scenarios (a legal read among the refused accesses, four short sectors, gates of 130 cycles that overflow the queue, thresholds one higher in the second run of ``miss``, a first run of ``miss`` on another noise seed, and wrong SECTOR, XFER_STATUS and COUNTS values), and each failed.
 The checks of the limit phases failed in the same way on these copies:

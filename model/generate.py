@@ -143,8 +143,9 @@ class Cosim:
         at_edge = np.floor(self.times[first - 1]) + 128.0 + fraction
         self.times[first:] = at_edge + (np.arange(first, self.cycles + 1) - edge) * step
 
-    def sector(self, rise, length, acq_len, preamble_extra=48, mark=None, ppm=None, fraction=None):
-        """Write a sector under a read gate that rises at edge `rise` and stays high `length` edges."""
+    def sector(self, rise, length, acq_len, preamble_extra=48, mark=None, ppm=None, fraction=None, gate=True):
+        """Write a sector under a read gate that rises at edge `rise` and stays high `length` edges.
+        With gate False the bits are placed for such a gate, and the read gate is left as it is."""
         require(rise + length + 10 < self.cycles, f"sector at {rise} of {length} cycles runs past the end")
         require(rise > self.edge + 8, f"sector at {rise} scheduled too late (edge {self.edge})")
         if ppm is not None:
@@ -163,7 +164,8 @@ class Cosim:
         self.main_bits[first_bit:mark_start] = preamble
         self.main_bits[mark_start:data_start] = mark_bits
         self.main_bits[data_start:data_start + len(data_bits)] = data_bits
-        self.read_gate[rise:rise + length] = 1
+        if gate:
+            self.read_gate[rise:rise + length] = 1
         record = {
             "rise": rise,
             "fall": rise + length,
@@ -1383,7 +1385,9 @@ def scenario_replay():
     # A preamble read 10% low with offsets, as in the review case
     settings = base_settings(gain=(0.9, 0.9), offset=(3.0, -2.5))
     design = best_design(settings)
-    sim = Cosim("replay", 13000, settings, seed=606)
+    sim = Cosim("replay", 15500, settings, seed=606)
+    replay_ends = {}
+    sim.probes.append(replay_rise_probe(replay_ends))
     boot(sim, design)
     start_sector(sim, "captured", 40, 1700, ppm=10.0, fraction=start_fraction(design))
     after(sim, "captured", 900)
@@ -1400,6 +1404,9 @@ def scenario_replay():
     after(sim, "third", 900)
     read(sim, REG_STATUS, "final status")
     read(sim, REG_COUNTS, "counts")
+
+    # Rises in and just before the last run cycle of a replay
+    edge_program(sim, replay_ends)
     sim.run()
 
     check_boot(sim)
@@ -1426,6 +1433,7 @@ def scenario_replay():
     check_sector(sim, "third", BER_BOUND)
     counts = last_read(sim, "counts")[1]
     require(counts & 0xFFFF == 4, f"sector count {counts & 0xFFFF}: three sectors and one replay")
+    check_edges(sim, replay_ends)
     return sim
 
 
@@ -1786,8 +1794,8 @@ def scenario_config():
 def scenario_reset_clk():
     settings = base_settings()
     design = best_design(settings)
-    sim = Cosim("reset_clk", 15000, settings, seed=1010)
-    boot(sim, design)
+    sim = Cosim("reset_clk", 19500, settings, seed=1010)
+    boot_under_gate(sim, design)
     for tag, count in (("long", 6), ("pulse", 1)):
         # Status reads keep the bus busy while the sector runs
         start_sector(sim, f"{tag} sector", 40, 2400, ppm=0.0, fraction=start_fraction(design))
@@ -1805,9 +1813,12 @@ def scenario_reset_clk():
         read(sim, REG_STATUS, f"{tag} status")
         start_sector(sim, f"{tag} after", 40, 1600, ppm=0.0, fraction=start_fraction(design))
         after(sim, f"{tag} after", 900)
+
+    # Gates held high through clk resets
+    held_gate_program(sim, design)
     sim.run()
 
-    check_boot(sim)
+    check_boot_under_gate(sim)
     for tag in ("long", "pulse"):
         reset = sim.named[f"{tag} reset"]
         sector = sim.named[f"{tag} sector"]
@@ -1826,6 +1837,7 @@ def scenario_reset_clk():
         status = last_read(sim, f"{tag} status")[1]
         require(status & STATUS_CONFIGURED, f"{tag}: not configured again after the reset")
         check_sector(sim, f"{tag} after", BER_BOUND)
+    check_held_gate(sim)
     return sim
 
 
@@ -1942,6 +1954,232 @@ def scenario_align():
         require(all(abs(lag - expected) < 5 for lag in lags), f"{tag}: reader phase difference {lags} is not {phase} T")
         require(all(0 < position < 95 for pair in positions for position in pair), f"{tag}: a reader at the window end")
     return sim
+
+
+
+# REPLAY END AGAINST A RISE
+EDGE_GATE = 20            # read gate after a replay, too short for a mark of its own
+EDGE_ACQ = 30
+EDGE_SEARCH = 100
+EDGE_CASES = (
+    # tag, threshold, live gate, rise in cycle p + L + offset
+    ("miss", 0x7FFF, 60, 4),
+    ("miss early", 0x7FFF, 60, 3),
+    ("found", 0x8000, 40, 4),
+    ("found early", 0x8000, 40, 3),
+)
+
+
+def replay_rise_probe(record):
+    """Once armed, raises the read gate at a set distance from the start of each replay. Keeps the gate rise,
+    run and replay of every cycle."""
+    def probe(sim, edge, outputs):
+        sector = record.setdefault("sector", unit(sim.model, Sector))
+        effective = sector.read_gate_q & (1 - sector.servo_gate_q)
+        record["rise"].append(effective & (1 - sector.gate))
+        record["run"].append(sector.run)
+        record["replay"].append(sector.replay)
+        if sector.replaying and not record["replaying"] and record["armed"]:
+            require(record["case"] is not None, f"a replay started at edge {edge} outside the cases")
+            case = sim.named[record["case"]]
+            case["start"] = edge - 1
+            case["raised"] = case["start"] + case["length"] + case["offset"]
+            sim.read_gate[case["raised"]:case["raised"] + EDGE_GATE] = 1
+            record["case"] = None
+        record["replaying"] = sector.replaying
+    record.update(rise=[0], run=[0], replay=[0], replaying=0, case=None, armed=False)
+    return probe
+
+
+def edge_program(sim, record):
+    """Live sectors over random data, each followed by its replay with a rise in or just before the replay's
+    last run cycle."""
+    write(sim, REG_CTRL, 0, "edge control")
+    write(sim, REG_SECTOR, EDGE_ACQ | (EDGE_SEARCH << 16), "edge sector")
+    threshold = 0x7FFF
+    write(sim, REG_THRESHOLD, threshold, "threshold")
+    wait_transfer(sim)
+    sim.master.call(lambda: record.__setitem__("armed", True))
+    for tag, case_threshold, length, offset in EDGE_CASES:
+        if case_threshold != threshold:
+            threshold = case_threshold
+            write(sim, REG_THRESHOLD, threshold, "threshold")
+            wait_transfer(sim)
+        write(sim, REG_COMMAND, COMMAND_CLEAR, "clear")
+        read(sim, REG_COUNTS, f"{tag} counts before")
+        sim.master.call(lambda tag=tag, length=length, offset=offset: sim.named.__setitem__(
+            tag, dict(sim.plain_gate(sim.edge + 40, length), length=length, offset=offset)))
+        after(sim, tag, 10)
+        sim.master.call(lambda tag=tag: record.__setitem__("case", tag))
+        write(sim, REG_COMMAND, COMMAND_REPLAY, f"{tag} replay")
+        wait_edge(sim, lambda tag=tag: sim.named[tag].get("raised", sim.cycles) + EDGE_GATE + 500)
+        read(sim, REG_COUNTS, f"{tag} counts")
+        read(sim, REG_STATUS, f"{tag} status")
+
+
+def check_edges(sim, record):
+    run = np.array(record["run"])
+    replay = np.array(record["replay"])
+    rise = np.array(record["rise"])
+    starts = np.nonzero(sim.clk_series("dec_sector_start"))[0]
+    for tag, threshold, length, offset in EDGE_CASES:
+        case = sim.named[tag]
+        require("raised" in case, f"{tag}: the replay did not start")
+        start = case["start"]
+        raised = case["raised"]
+        end = last_read(sim, f"{tag} counts")[0]
+
+        # The rise is in the replay's last run cycle, or in the one before
+        live = np.nonzero(run[case["rise"]:start])[0] + case["rise"]
+        require(len(live) == length and live[0] == case["rise"] + 2, f"{tag}: the live sector ran {len(live)} cycles, not {length}")
+        rises = [int(edge) for edge in np.nonzero(rise[case["fall"]:end])[0] + case["fall"]]
+        require(rises == [raised], f"{tag}: gate rises at edges {rises}, not at {raised}")
+        played = np.nonzero(run[start:raised + 2] & replay[start:raised + 2])[0] + start
+        require(list(played) == list(range(start + 5, raised + 1)),
+                f"{tag}: the replay of p = {start} ran in edges {played[0]} to {played[-1]}, the rise is at {raised}")
+        require(not run[raised + 1] and run[raised + 2], f"{tag}: the sector of the rise does not start at edge {raised + 2}")
+        sim.notes.append(f"{tag}: replay started at p = {start}, L = {length}, rise at p + {raised - start}, "
+                         f"in run cycle {len(played)} of {length}")
+
+        # The live sector, the replay unless the rise aborts it, and the short gate each count once
+        found = threshold == 0x8000
+        counted = 2 if offset == 4 else 1
+        before = last_read(sim, f"{tag} counts before")[1]
+        counts = last_read(sim, f"{tag} counts")[1]
+        sectors = ((counts & 0xFFFF) - (before & 0xFFFF)) & 0xFFFF
+        misses = ((counts >> 16) - (before >> 16)) & 0xFFFF
+        expected = (counted, 1) if found else (0, counted + 1)
+        sim.notes.append(f"{tag}: COUNTS 0x{counts:08x}, {sectors} marks and {misses} misses added")
+        require((sectors, misses) == expected, f"{tag}: {sectors} marks and {misses} misses counted, not {expected}")
+        status = last_read(sim, f"{tag} status")[1]
+        require(status & STATUS_SYNC_MISSED, f"{tag}: sync_missed not set (STATUS 0x{status:x})")
+
+        # A detection in the last cycle of a sector leaves dec_sync_found low, but its nine bits still leave
+        require(not found_edges(sim, case["rise"], end), f"{tag}: dec_sync_found rose")
+        own = [int(edge) for edge in starts if case["rise"] <= edge < end]
+        edges, bits, rel = sim.valid_bits(case["rise"], end)
+        require(len(own) == (counted if found else 0), f"{tag}: {len(own)} sector starts")
+        require(len(bits) == 9 * len(own), f"{tag}: {len(bits)} valid bits for {len(own)} sectors")
+        for index, first in enumerate(own):
+            require(edges[9 * index] == first and edges[9 * index + 8] == first + 8,
+                    f"{tag}: the bits of sector start {first} are not nine in a row")
+        if len(own) == 2:
+            # The detections are in cycles fall + 1 and p + L + 4, and their bits follow at the same distance
+            require(own[0] - (case["fall"] + 1) == own[1] - raised, f"{tag}: the replay's bits leave at {own[1]}")
+            sim.notes.append(f"{tag}: nine bits from edges {own[0]} and {own[1]}, the replay's "
+                             f"{'equal to' if list(bits[:9]) == list(bits[9:]) else 'other than'} the live sector's")
+
+
+# GATE HELD THROUGH A CLK RESET
+POWER_GATE = 600          # read gate high from power-up
+GATE_RESETS = (2, 8)      # rst_n low, in clk cycles
+RESET_INTO_SECTOR = 1100  # from the sector's rise to rst_n low
+HELD_GATE = 1300          # gate high after the reset, over a preamble and mark
+
+
+def boot_under_gate(sim, design):
+    """Power-up with the read gate high and presetn released four pclk cycles ahead of rst_n. The configuration
+    is written once the gate has fallen."""
+    sim.design = design
+    sim.mark = design.mark
+    sim.reset_clk(1, 40)
+    sim.reset_pclk(0, 6)
+    sim.clk_check_from = 12
+    sim.pclk_check_from = 6
+    sim.read_gate[1:POWER_GATE] = 1
+    read(sim, REG_ID, "id")
+    wait_edge(sim, lambda: POWER_GATE - 200)
+    read(sim, REG_XFER_STATUS, "power-up waiting")
+    read(sim, REG_STATUS, "power-up status")
+    wait_edge(sim, lambda: POWER_GATE)
+    wait_transfer(sim, "defaults")
+    read(sim, REG_COUNTS, "power-up counts")
+    for address, value in design.registers():
+        write(sim, address, value, "configuration")
+    wait_transfer(sim, "boot transfer")
+    read(sim, REG_STATUS, "boot status")
+
+
+def check_boot_under_gate(sim):
+    waiting = last_read(sim, "power-up waiting")[1]
+    require(waiting == 3, f"XFER_STATUS 0x{waiting:x} with the gate high after power-up, not 3 (defaults waiting)")
+    status = last_read(sim, "power-up status")
+    require(status[2], f"STATUS read 0x{status[1]:x} with the defaults not landed, not PSLVERR")
+    check_codes_hold(sim, 50, POWER_GATE + 2, "gate high from power-up")
+    check_no_data(sim, 1, POWER_GATE + 600, "gate high from power-up")
+    counts = last_read(sim, "power-up counts")
+    require(not counts[2] and counts[1] == 0, f"COUNTS 0x{counts[1]:08x} after the defaults landed, not 0")
+    landed = sim.reads["defaults"][-1][0]
+    sim.notes.append(f"power-up: gate high to edge {POWER_GATE}, defaults seen landed at edge {landed}, COUNTS 0")
+    check_boot(sim)
+
+
+def held_gate_program(sim, design):
+    """A clk reset inside a sector while a transfer waits. The gate stays high through the reset and after it,
+    over a preamble and mark placed where a sector started by the reset would find them."""
+    for count in GATE_RESETS:
+        tag = f"reset {count}"
+
+        def schedule(tag=tag, count=count):
+            rise = sim.edge + 40
+            first = rise + RESET_INTO_SECTOR
+            sim.named[f"{tag} sector"] = sim.sector(rise, first - rise, design.acq_len, ppm=0.0,
+                                                    fraction=start_fraction(design))
+            sim.reset_clk(first, count)
+            held = sim.sector(first + count + 3, HELD_GATE, design.acq_len, gate=False)
+            sim.read_gate[first:held["fall"]] = 1
+            sim.named[tag] = {"first": first, "end": first + count, "held": held}
+        sim.master.call(schedule)
+        wait_edge(sim, lambda tag=tag: sim.named[f"{tag} sector"]["rise"] + 600)
+        write(sim, REG_REL_SCALE, design.rel_scale, f"{tag} write")
+        read(sim, REG_XFER_STATUS, f"{tag} pending")
+        wait_edge(sim, lambda tag=tag: sim.named[tag]["end"] + 300)
+        read(sim, REG_XFER_STATUS, f"{tag} waiting")
+        read(sim, REG_STATUS, f"{tag} status in the gate")
+        wait_edge(sim, lambda tag=tag: sim.named[tag]["held"]["fall"] - 60)
+        read(sim, REG_XFER_STATUS, f"{tag} waiting")
+        wait_edge(sim, lambda tag=tag: sim.named[tag]["held"]["fall"])
+        wait_transfer(sim, f"{tag} transfer")
+        read(sim, REG_STATUS, f"{tag} status")
+        read(sim, REG_COUNTS, f"{tag} counts")
+    start_sector(sim, "fresh", 40, 1600, ppm=0.0, fraction=start_fraction(design))
+    after(sim, "fresh", 900)
+    read(sim, REG_COUNTS, "fresh counts")
+
+
+def check_held_gate(sim):
+    tags = [f"reset {count}" for count in GATE_RESETS]
+    following = [f"{tag} sector" for tag in tags[1:]] + ["fresh"]
+    for tag, count, next_sector in zip(tags, GATE_RESETS, following):
+        reset = sim.named[tag]
+        held = reset["held"]
+        check_sector(sim, f"{tag} sector", BER_BOUND, end=reset["first"])
+        pending = last_read(sim, f"{tag} pending")
+        require(pending[0] < reset["first"] and pending[1] & 1, f"{tag}: the write in the sector was not seen waiting")
+        waiting = [value for edge, value, error in sim.reads[f"{tag} waiting"]]
+        require(waiting == [3, 3], f"{tag}: XFER_STATUS {waiting} with the gate held after the reset, not 3")
+        status = last_read(sim, f"{tag} status in the gate")
+        require(status[2], f"{tag}: STATUS read 0x{status[1]:x} with the gate held after the reset, not PSLVERR")
+
+        # No sector runs while the gate stays high, so the codes hold and nothing is found or counted
+        quiet = (reset["first"] + 4, sim.named[next_sector]["rise"])
+        check_codes_hold(sim, reset["end"] + 4, held["fall"] + 2, f"{tag}: gate held through the reset")
+        check_no_data(sim, *quiet, f"{tag}: gate held through the reset")
+        starts = np.nonzero(sim.clk_series("dec_sector_start")[quiet[0]:quiet[1]])[0]
+        require(len(starts) == 0, f"{tag}: {len(starts)} sector starts while the gate was held")
+        landed = sim.reads[f"{tag} transfer"][-1][0]
+        status = last_read(sim, f"{tag} status")[1]
+        require(status & STATUS_CONFIGURED and not status & (STATUS_SYNC_FOUND | STATUS_SYNC_MISSED),
+                f"{tag}: STATUS 0x{status:x} after the landing")
+        counts = last_read(sim, f"{tag} counts")[1]
+        require(counts == 0, f"{tag}: COUNTS 0x{counts:08x} after the gate held through the reset, not 0")
+        sim.notes.append(f"{tag}: rst_n low {count} cycles from edge {reset['first']}, gate held to edge {held['fall']} "
+                         f"over a preamble and mark placed for a rise at edge {held['rise']}; no sector, "
+                         f"transfer still waiting shortly before the fall, seen landed at edge {landed}, COUNTS 0")
+    check_sector(sim, "fresh", BER_BOUND)
+    counts = last_read(sim, "fresh counts")[1]
+    require(counts == 1, f"COUNTS 0x{counts:08x} after the fresh sector, not one mark")
+
 
 # MAIN
 def generate(name, folder):

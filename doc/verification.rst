@@ -438,7 +438,7 @@ The new draw catches 29 of 30 and 19 of 20.
 Its survivors are 31 and 107, the row-39 load of the old draw's 108, and the old draw's 93 is no longer drawn.
 By the arguments below, none of the three changes a port under any input, and the bars allow for them.
 
-* 31, ``rdch_sector.sv`` line 253, ``~data_flag`` stuck at 1 in ``idle``.
+* 31, ``rdch_sector.sv`` line 255, ``~data_flag`` stuck at 1 in ``idle``.
   ``cfg_ok`` could then rise in a cycle with ``data_flag`` high and ``sova_busy`` low.
   ``sova_busy`` rises in the cycle after every data flag and holds for 389 cycles, so that flag must be the first one of a sector or replay.
   A detection in cycle ``h`` needs ``run`` in cycle ``h`` and makes ``h - 8`` the first data sample, so eight more samples of the sector run after it.
@@ -458,6 +458,7 @@ By the arguments below, none of the three changes a port under any input, and th
 Commit 7d1a56d replaced the TED's ``g0_product_old`` by ``newest_product``, so the draw changes again.
 On commit 54b93be, whose detector then held the merged prediction bank, the draw had one survivor in control (107, the row-39 case above) and none in the whole, 100% and 95.0% caught, with coverage at 99.9% of lines and 99.5% of branches (CI rehearsal of that commit).
 On commit 5a3f79b, which keeps the detector's banks of ``signoff-5``, the draw again leaves 31 and 107, 96.7% and 95.0% caught, with coverage at 99.9% of lines and 99.5% of branches (``signoff run --only lock,design,bench,mutants,coverage``).
+On commit 1b8007f, with the sector control's abort and gate-reset mend and its two extended runs, the draw leaves the same two, 31 now at line 255, again 96.7% and 95.0% caught with coverage at 99.9% of lines and 99.5% of branches (same command, the mutants in 146 s).
 
 Regenerating
 ------------

@@ -299,7 +299,8 @@ while {1} {
 # moves the clock of the other flops on its net. An endpoint left under the setup or hold margin and worse than
 # before, or a new slew violation, takes back the swaps around it. On a setup path these are the swaps in the fan-in
 # of the path's cells, one level deeper in each pass, on a hold path the endpoint and the other loads of the path's
-# nets, and on both the flops that share a clock net with either end.
+# nets (an input port's net included), and on both the flops that share a clock net with either end. A path from or
+# to a port also takes back the loads of the port budgets' reference clock paths.
 proc take_back {names} {
   set count 0
   foreach name [lsort -unique $names] {
@@ -327,6 +328,44 @@ proc clock_neighbours {pin} {
     foreach clock_pin [get_pins -of_objects [$pin instance]] {
       if {[get_property $clock_pin direction] eq "input" && [sta::is_clock $clock_pin]} {
         lappend names {*}[lmap load [net_pins $clock_pin input] {cell_name $load}]
+      }
+    }
+  }
+  return $names
+}
+
+# Port budgets count from a reference register's clock arrival (the SDC's at_mean_arrival), so a swap that moves that
+# arrival moves every port path. These are the loads of the nets on the reference register's clock path, from its
+# clock pin back to the clock port.
+set reference_pins {}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [array names ::clock_arrival::chosen] {
+    lappend reference_pins [join [lrange [split $key ,] 1 end] ,]
+  }
+}
+if {![llength $reference_pins]} {
+  utl::error FLW 234 "The SDC chose no reference register for the port budgets"
+}
+
+proc reference_neighbours {} {
+  set names {}
+  foreach name $::reference_pins {
+    set pin [get_pins $name]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      lappend names {*}[lmap load [net_pins $pin input] {cell_name $load}]
+      set driver [net_pins $pin output]
+      if {![llength $driver]} {
+        break
+      }
+      set pin {}
+      foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+        if {[sta::is_clock $input]} {
+          set pin $input
+          break
+        }
+      }
+      if {$pin eq ""} {
+        break
       }
     }
   }
@@ -376,6 +415,9 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       }
       lappend faults [format "%s %s %.2f ps, before %s" $name [expr {$type eq "max" ? "setup" : "hold"}] $slack $was]
       lappend suspects {*}[clock_neighbours $endpoint] {*}[clock_neighbours [get_property $path startpoint]]
+      if {[sta::Pin_is_top_level_port $endpoint] || [sta::Pin_is_top_level_port [get_property $path startpoint]]} {
+        lappend suspects {*}[reference_neighbours]
+      }
       set on_path {}
       set cells {}
       set loads {}
@@ -387,6 +429,13 @@ for {set pass 1} {$pass <= 6} {incr pass} {
           if {[get_property $pin direction] eq "output"} {
             lappend loads {*}[lmap load [net_pins $pin input] {cell_name $load}]
           }
+        } elseif {[get_property $pin direction] eq "input"} {
+          # The port's driving cell is timed at the load of its net, which get_nets finds only by name
+          set port_net [get_nets -quiet [get_full_name $pin]]
+          if {![llength $port_net]} {
+            utl::error FLW 233 "No net carries the name of input port [get_full_name $pin]"
+          }
+          lappend loads {*}[lmap load [get_pins -quiet -of_objects $port_net -filter "direction == input"] {cell_name $load}]
         }
       }
       if {$type eq "max"} {

@@ -19,6 +19,9 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(RDCH_BUILD
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
+# Nets of about 100 loads leave detailed routing with far more slew than global route estimates (235 ps against 332 ps
+# at a far load of a 100-load net in run signoff-10, over the 320 ps limit), so nets are held to 50 loads here
+set_max_fanout 50 [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement

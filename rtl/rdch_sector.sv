@@ -49,6 +49,8 @@ module rdch_sector (
   logic live;
   logic live_start;
   logic live_next;
+  logic replaying;
+  logic replay_valid;
 
   assign effective = read_gate_q & ~servo_gate_q;
   assign rise = effective & ~gate;
@@ -76,8 +78,6 @@ module rdch_sector (
 
   // REPLAY SEQUENCING
   logic pending;
-  logic replaying;
-  logic replay_valid;
   logic word_ready;
   logic play_gate;
   logic wrapped;

@@ -57,6 +57,9 @@ Each check that the project writes was run once on a bad input, and each stopped
    * - ``flow/vt_recovery.tcl``
      - a development copy that failed to take back swaps of cells with brackets in their names, and an input database that already holds RVT cells
      - FLW-173 (23 faults left after the repair) and FLW-178
+   * - ``flow/vt_recovery.tcl``, repair of port paths
+     - the routed database of ``signoff-10`` with the repair of commit c7550ce, which did not reach the port's net or the reference register's clock
+     - FLW-173 (6 faults left: hold of ``scan_en`` at SE pins of ``u_sova.u_newer_extract`` 5.34 ps, before 5.68). The guards FLW-233 (no net named as an input port) and FLW-234 (no reference register) were not seen failing
    * - ``scripts/check_floorplan``, chain end gate
      - a copy of the placed database of ``signoff-4`` with B of ``scan_out3_gate`` moved from ``scan_en`` to another chain's last QN
      - ``FAIL scan_chains: ... chain 3: scan_out[3] is driven by cell scan_out3_gate (AND2x2_ASAP7_75t_L, B from flop u_rst_clk.rst$_DFF_P_), not by the chain's last flop``

@@ -429,7 +429,7 @@ The stages after Vt recovery also read the RVT Liberty files, whose names only t
      - setup repair at the slow corner with a 15 ps margin, hold repair at both corners with a 10 ps margin, legalization
    * - ``5_1_global_route``
      - ``flow/global_route.tcl``
-     - pin access, global route (overflow stops it), electrical repair on routed estimates with every net held to 50 loads, timing repair, incremental rerouting, antenna repair
+     - pin access, global route (overflow stops it), electrical repair on routed estimates to 70% of each slew limit, timing repair, incremental rerouting, antenna repair
    * - ``5_2_detail_route``
      - ``flow/detail_route.tcl``
      - detailed route on M2 to M7 (M1 inside the cells), antenna check and repair rounds, at 12 threads
@@ -444,7 +444,7 @@ The stages after Vt recovery also read the RVT Liberty files, whose names only t
      - extraction with the kit's rules, timing at both corners on the extracted parasitics, final database, DEF and netlist
 
 Global route holds back 0.5 of M2, 0.4 of M3, 0.25 of M4 and 0.15 of M5 to M7, while placement sees 0.25 on every layer.
-The routed wire of a net with about 100 loads came out of detailed routing with 40% more slew at its far loads than the global-route estimate gave (235 against 332 ps in run ``signoff-10``, over the 320 ps limit), so the repair at global route splits every net of more than 50 loads.
+The routed wire of a net with about 100 loads came out of detailed routing with 40% more slew at its far loads than the global-route estimate gave (235 against 332 ps in run ``signoff-10``, over the 320 ps limit), so the repair at global route aims at 70% of each slew limit. A cap of 50 loads per net, tried first in run ``signoff-11``, put ``BUFx2`` fanout buffers on the ``scan_en`` tree, and 2,359 of its SE pins then read up to 415 ps at sign-off.
 
 The setup margin at the tree comes from the first trial: the design met setup after the tree's repair (-0.09 ps) and read 58 ps short at global route, where the repair then took 25 minutes.
 The hold margin leaves room for the top's flat timing, which reads hold inside a block a few ps worse than the block alone.

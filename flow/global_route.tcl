@@ -19,10 +19,11 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(RDCH_BUILD
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
-# Nets of about 100 loads leave detailed routing with far more slew than global route estimates (235 ps against 332 ps
-# at a far load of a 100-load net in run signoff-10, over the 320 ps limit), so nets are held to 50 loads here
-set_max_fanout 50 [current_design]
-repair_design
+# The estimate on global routes gives the far loads of long nets much less slew than their routed wires have: a
+# 100-load net read 235 ps here and 332 ps after detailed routing (322.8 ps at sign-off, over the 320 ps limit, run
+# signoff-10), so the repair aims at 70% of each limit. A cap of 50 loads per net instead put BUFx2 fanout buffers
+# on the scan_en tree, whose SE pins then read up to 415 ps at sign-off (run signoff-11).
+repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RDCH_BUILD)/reports/5_1_congestion_design.rpt

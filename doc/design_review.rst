@@ -73,7 +73,7 @@ First review
      - Stage balance of 0 to 80 ps cannot come from sizing alone, since a register hop has about 870 ps of slack.
      - serious
      - The stages are the banks on the loop and the equalizer data path. Light steps are merged so each stage carries 600 to 900 ps of LVT logic.
-     - ``scripts/stage_slack`` (``make stage-slack``) on the routed design of the closing run ``signoff-9``, which repeated ``signoff-8``: 2 of 41 stages over 80 ps, the error history (121.4 ps, whose worst path is the reset; three attempts to fill it missed the clock in runs ``closing-a`` and ``signoff-6`` and a synthesis trial) and the early decision of reader 1 (82.5 ps). The TED's newest term in the best-state stage (run ``signoff-7``) and the comparison split of two bits into the ACS stage (``signoff-8``) brought the early decision from 222 ps and the path metrics from 117 ps into the window, which reader 1 then left by 2.5 ps; a split of one bit (run ``split-trial``, judged after Vt recovery on the global route) put both early decisions further out. Both stages stay open with three attempts each
+     - ``scripts/stage_slack`` (``make stage-slack``) on the routed design of the closing run ``signoff-12``: 1 of 41 stages over 80 ps, the error history (217.6 ps, whose worst path is the reset; three attempts to fill it missed the clock in runs ``closing-a`` and ``signoff-6`` and a synthesis trial). The TED's newest term in the best-state stage (run ``signoff-7``) and the comparison split of two bits into the ACS stage (``signoff-8``) brought the early decisions from 222 ps and the path metrics from 117 ps into the window; reader 1's early decision read 82.5 ps in ``signoff-9`` and 44.8 ps in ``signoff-12``, and a split of one bit (run ``split-trial``) put both further out. The error history stays open with three attempts
    * - 12
      - SRAM hold repair and shift-mode hold need about 3,600 buffers against 2,000 planned.
      - moderate

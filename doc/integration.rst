@@ -5,9 +5,8 @@ rdch is delivered as one flat hard block on ASAP7, signed off at 1.0 GHz at the 
 It takes two readers' samples from the analog front end, hands decisions to the LDPC decoder, and is configured over APB on a clock of its own.
 Function, ports and registers are defined in the specification and the interface specification, and these notes give what the SoC must provide around the block.
 
-The closing run of release 1.0 is ``signoff-9`` (``make signoff`` from a clean clone at commit e67865f, every stage once, verdict PASS in its sign-off report, ``runs/signoff_9.rst``).
-It repeated run ``signoff-8`` (a clean clone at commit 6d219d0, resumed at commit 418f788 from Vt recovery on) to the digit: the same router markers after every pass, the same Vt swaps, and the same figures in its sign-off report and project reports.
-The figures below were measured on ``signoff-8`` unless a table or sentence names ``signoff-9``; the timing models and their comparison come from ``signoff-9``, whose views were the first written by commit ae98590.
+The closing run of release 1.1 is ``signoff-12`` (``make signoff`` at commit c2a7c83 with the RTL of 77d2b33, verdict PASS in its sign-off report, ``runs/signoff_12.rst``), which carries the sector control's mend.
+The outline, the pins and the grid are fixed by the flow and do not change between runs. The figures below that a table or sentence gives for run ``signoff-8`` or ``signoff-9`` were measured on the layouts of release 1.0, whose netlist differs from that of ``signoff-12`` only by the gates of the mend and by synthesis's own choices, and they were not measured again; ``signoff-12``'s own figures are in its run record.
 
 Placement
 ---------

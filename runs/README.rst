@@ -228,6 +228,36 @@ Hold is the worst of the slow and fast corners. Overflow is that of global route
      - 0 (router), 0 in the DRC windows drawn
      - 53,859 logic cells, 8,495.2 um2 of cells; every figure equal to ``signoff-8``
      - `signoff_9`_
+   * - ``signoff-10``
+     - 1d5e480 (sector control mend), bench of 1b8007f; resumed from Vt recovery at 1d2d445
+     - sign-off: ``SIGNOFF FAIL``, electrical (12 loads of a 100-load net up to 322.8 ps of slew against 320); reset simulation not compiled by Icarus
+     - +4.6 (sign-off)
+     - 0
+     - +5.5
+     - 0
+     - 0 (router), 0 in the DRC windows drawn
+     - 54,390 logic cells, 8,628.5 um2 of cells
+     - `signoff_10`_
+   * - ``signoff-11``
+     - 77d2b33 with a cap of 50 loads per net at global route (9996ac6)
+     - sign-off, stopped after ``electrical`` failed on 2,359 SE pins up to 414.6 ps
+     - -0.4 (global route), +15.0 after Vt recovery
+     - -0.4 (global route)
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - `signoff_10`_
+   * - ``signoff-12``
+     - 77d2b33, flow of c2a7c83 (repair at global route to 70% of each slew limit); synthesis to the tree's repair kept from ``signoff-11``
+     - sign-off: ``SIGNOFF PASS``, 27 passed; stage slack 1 of 41 over 80 ps (error history 217.6 ps); model comparison 8 faults
+     - +15.0 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (router), 0 in the DRC windows drawn
+     - 54,534 logic cells, 8,624.3 um2 of cells
+     - `signoff_12`_
    * - ``mutants-1`` to ``mutants-3``
      - ffc50e5 to e27ce01
      - bench, mutants
@@ -258,7 +288,7 @@ The flow should have kept the frozen outline. From commit 18c3424 on, the floorp
 Unit picture
 ------------
 
-``floorplan_units.png`` is drawn by ``scripts/unit_picture`` (``make unit-picture``) from the final database of the closing run ``signoff-9``, and came out byte for byte as from ``signoff-8``; the figures below are those of ``signoff-5``, when it was first drawn.
+``floorplan_units.png`` is drawn by ``scripts/unit_picture`` (``make unit-picture``) from the final database of the closing run ``signoff-12``; the figures below are those of ``signoff-5``, when it was first drawn.
 It shows the die, the seven SRAMs by name and the standard cells coloured by unit.
 The front ends and the sample buffer sit by the sample-buffer SRAMs on the west, the equalizer above them, the branch metrics and ACS in the middle and the backward pass in the south-east beside its SRAMs in the east column.
 
@@ -268,6 +298,8 @@ In a trial with a quarter of the named cells hidden, this gave 93.7% of them the
 Each square of 1.08 um is drawn in the unit with the most cell area in it, or in grey when the units cover less than a fifth of it.
 
 .. _checks: checks.rst
+.. _signoff_10: signoff_10.rst
+.. _signoff_12: signoff_12.rst
 .. _eq_taps: eq_taps.rst
 .. _place_eq8: place_eq8.rst
 .. _tree_trial: tree_trial.rst

@@ -80,3 +80,13 @@ Commit 77d2b33 declares them ahead of it.
 Its synthesis report counts 58,163 cells where that of 1d5e480 counted 58,044, so the closing run had to start from synthesis again.
 
 The other checks of this run passed: scan shift through all sixteen chains, the bench, coverage (99.9% of lines, 99.5% of branches) and mutants (96.7% and 95.0%, survivors 31 and 107), equivalence, timing (setup +4.6 ps, hold +5.5 ps), DRC and IR drop (1.14%).
+
+Second run with a cap of 50 loads (signoff-11)
+----------------------------------------------
+
+``signoff-11`` ran ``make signoff NUM_CORES=8`` in the same clone at commit 77d2b33 (the declaration fix and the 50-load cap of 9996ac6), from synthesis on.
+Global route found 109 nets over 50 loads and ended at -0.43 ps of setup, detailed routing took 2,269 s (markers 14,282, 1,397, 931, 13, 1, 1 and 0), and Vt recovery left setup at +15.0 ps.
+Sign-off then failed on slew at 2,359 pins, all SE pins of scan flops, up to 414.6 ps at SS (``u_eq.g_adapted[0].store[14]``).
+The cap had split the leaves of the ``scan_en`` tree behind ``BUFx2`` fanout buffers of 50 loads each (``fanout13234`` drives ``net13233``), which the global-route estimate passed and the routed wires did not.
+The run was stopped during sign-off.
+Commit c2a7c83 drops the cap and has the repair at global route aim at 70% of each slew limit instead, which covers the 235 ps that the estimate gave the 100-load net of ``signoff-10``.

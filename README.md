@@ -84,7 +84,7 @@ Open (each also in `signoff/pending` where it is a target or a check):
 
 ## Release
 
-Release 1.1 is the commit that names it here. Its figures are those of the closing run `signoff-12` (`runs/signoff_12.rst`): its RTL is that of 77d2b33, its constraints and flow those of c2a7c83, and the commits after c2a7c83 change only documents and run records. Release 1.0 (commit e7b1f3f, run `signoff-9`) is replaced by it, since its sector control had the two faults that 1d5e480 mends.
+Release 1.1 is commit 5af1485. Its figures are those of the closing run `signoff-12` (`runs/signoff_12.rst`): its RTL is that of 77d2b33, its constraints and flow those of c2a7c83, and the commits after c2a7c83 change only documents and run records. Release 1.0 (commit e7b1f3f, run `signoff-9`) is replaced by it, since its sector control had the two faults that 1d5e480 mends.
 
 `signoff run signoff/rdch.toml --release` was not run, because `signoff/pending` still holds three rows, and the release bars need it empty. Release 1.1 is named with them open:
 - `stage_slack`: the error history (217.6 ps) lies over the 0 to 80 ps window, with three attempts recorded. The requirements end the job only when this report meets its target, so the block does not meet that target in this release.
